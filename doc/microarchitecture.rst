@@ -214,8 +214,10 @@ Transform
 
 ``prach_zc`` feeds ``prach_transform``, which transforms one frame at a time
 at one point a cycle. A frame's points enter on consecutive cycles. Frames
-may follow one another with any gap, except that a 256-point frame starts at
-least ``SWITCH_GAP_CYCLES`` after the last point of a 1,024-point frame.
+may follow one another with any gap, except that the first point of a
+256-point frame enters at least ``SWITCH_GAP_CYCLES`` cycles after the last
+point of a 1,024-point frame (the cycle numbers differ by at least that
+much).
 
 .. list-table::
    :header-rows: 1

@@ -17,8 +17,9 @@ package prach_pkg;
   localparam int NR_POINTS           = 256;
   localparam int BEAT_CYCLES         = 36;
 
-  // Cycles between the last point of a 1,024-point frame and the first point
-  // of a 256-point frame at the transform input
+  // Least difference between the input cycle of a 256-point frame's first
+  // point and that of the last point of the 1,024-point frame before it. The
+  // transform needs 777; the rest is margin for the scheduler's pipeline.
   localparam int SWITCH_GAP_CYCLES = 800;
 
   // Root and window limits
