@@ -199,20 +199,23 @@ pass.
      - Meaning
    * - ``root_load``, ``root_accept``
      - 1, 1
-     - Handshake. The zc unit accepts a root when its pending slot is empty
+     - Valid and ready handshake. ``root_accept`` is high while the pending
+       slot is empty, and the scheduler holds ``root_load``, ``root_u`` and
+       ``root_size`` until a cycle in which both are high
    * - ``root_u``, ``root_size``
      - 10, 1
      - Root and transform size
    * - ``root_prepared``
      - 1
-     - The pending root is ready. The scheduler issues the root's first pass
-       only while this is high. The zc unit makes the pending root active at
+     - The pending root is ready, at most N + 3 cycles after it was taken.
+       The scheduler issues the root's first pass only while this is high. The zc unit makes the pending root active at
        the first point of the next inverse pass with ``first_stream`` set
 
 Transform
 ---------
 
-``prach_zc`` feeds ``prach_transform``, which transforms one frame at a time
+``prach_zc`` feeds ``prach_transform`` seven cycles after ``read_*``, in
+both kinds of pass. ``prach_transform`` transforms one frame at a time
 at one point a cycle. A frame's points enter on consecutive cycles. Frames
 may follow one another with any gap, except that the first point of a
 256-point frame enters at least ``SWITCH_GAP_CYCLES`` cycles after the last
