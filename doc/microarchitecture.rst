@@ -102,7 +102,9 @@ Front-end output
      - I in bits 15:0, Q in bits 31:16
 
 The front end sends index n of all eight streams of a technology before any
-sample of index n + 1 of it, and at most one sample a cycle. It goes on past
+sample of index n + 1 of it, at most one sample a cycle, and at most eight
+NR samples in any 32 consecutive cycles, which the accumulator's queue
+assumes. It goes on past
 the occasion's length, and capture ignores the samples that it does not
 need.
 
@@ -125,7 +127,31 @@ Capture
      - R of the NR occasion, valid with ``capture_start[1]``
    * - ``capture_done[t]``
      - 2
-     - To the scheduler, one cycle, when the occasion's last word is written
+     - To the scheduler, one cycle, in the cycle in which the macro writes the
+       occasion's last word
+
+``prach_store`` takes bit 0 of ``capture_start`` and drives bit 0 of
+``capture_done``, and ``prach_accumulator`` bit 1. The engine reaches the
+accumulator banks through a port of ``prach_accumulator``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``accumulator_enable``, ``accumulator_write``
+     - 2, 2
+     - Macro enable and write of each bank
+   * - ``accumulator_address``
+     - 2 x 8
+     - Word address of each bank
+   * - ``accumulator_write_data``
+     - 128
+     - Write-back word
+   * - ``accumulator_read_data``
+     - 2 x 128
+     - Read data of each bank, to the store's select
 
 Engine passes
 -------------
@@ -155,7 +181,11 @@ passes that it accepts back to back.
        and last stream flags of a root
    * - ``pass_read_done``
      - 1
-     - To the scheduler, one cycle, after a pass's last read
+     - To the scheduler, one cycle, with ``read_last``
+
+The scheduler keeps two rules for passes: a pass's size matches its memory
+(1,024 for the store, 256 for the accumulator), and an inverse pass never
+reads a bank whose forward write-back is still pending.
 
 ``prach_store`` gives the points to ``prach_zc``:
 
