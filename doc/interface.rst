@@ -130,10 +130,10 @@ Samples and strobes
 
 The fabric delivers one beat of the eight antenna streams at 30.72 Msps, one
 beat every 36 cycles on average. The block takes a beat in any cycle while it
-is out of reset, so the fabric never waits. Beats may come closer together or
-further apart than 36 cycles for a few beats, but the block assumes that the
-long-term rate is exactly one beat every 36 cycles, and at most two beats may
-arrive within any 36 consecutive cycles.
+is out of reset, so the fabric never waits. The block assumes a regular
+grid of one beat every 36 cycles, and each beat may arrive up to 48 cycles
+early or late against that grid. A beat further off the grid can be lost
+without a flag.
 
 ``strobe_subframe`` marks the start of a subframe. The first beat that the
 block takes in the cycle of the strobe or later is beat 0 of that subframe,

@@ -74,7 +74,13 @@ the beat.
    * - ``align[t]``
      - 2
      - First sample beat of an occasion of t. The front end aligns its output
-       grid to this beat and restarts its output index at 0
+       grid to this beat and restarts its output index at 0. An align that
+       comes while the previous occasion of t still has samples to send takes
+       effect once that occasion's last sample has started
+
+The mixer and the Farrow take ``beat_valid`` as well, and honour ``arm``
+only with it. The Farrow reads ``arm_config`` for the ratio and, for NR, the
+repetition count, which gives each occasion's length.
 
 Front-end output
 ----------------
