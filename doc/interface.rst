@@ -158,7 +158,9 @@ register port, and the block counts from it:
 
 ``STATUS.TIMING_VALID`` is set from that strobe on. Until it is set, no
 occasion starts. A reset of the ``clk`` domain clears it, and you must load
-the frame number again.
+the frame number again. A commit that reaches the ``clk`` domain in the cycle
+of a subframe's beat 0 takes effect at the next subframe, and a frame load
+still in flight when the ``clk`` domain is reset is lost.
 
 Occasions
 ---------
@@ -177,11 +179,12 @@ the slot, for k from 0 to ``NR_REPEAT.OCCASIONS`` - 1, starts at beat
 sequence at 3.84 Msps, R being ``NR_REPEAT.REPETITIONS``, so it spans
 R x 2,048 beats. The block sums the repetitions.
 
-At the strobe that opens an occasion's subframe or slot, the block takes a
-copy of that technology's configuration. The copy serves the carrier
+The block decides whether a subframe or slot holds an occasion at its beat
+0, with the configuration committed by then, and takes a copy of that
+technology's configuration there. The copy serves the carrier
 extraction, resampling, capture, transform, detection and report of every
 occasion of that subframe or slot, so a commit never changes an occasion that
-has started. The strobe also restarts the technology's oscillator phase and
+has started. Beat 0 also restarts the technology's oscillator phase and
 clears its filter history, which makes each occasion's result depend only on
 the samples from beat 0 of its subframe or slot.
 
@@ -253,8 +256,8 @@ Bits 63 and 62 give the kind of beat.
      - This packet is the job's last
    * - 59:56
      - OVERRUNS
-     - Occasions of this technology not captured since its previous header,
-       saturating at 15
+     - Occasions of this technology not captured between the forming of its
+       previous header and of this one, saturating at 15
    * - 55:46
      - FRAME
      - System frame number of the occasion's subframe or slot
@@ -392,7 +395,8 @@ ignored. The bits of a register that this page does not name read as 0.
    * - 0x114
      - LTE_ROOTS
      - RW
-     - Bits 4:0, number of roots, 1 to 16
+     - Bits 4:0, number of roots, 1 to 16. The block takes the count
+       modulo 16, with 0 meaning 16
    * - 0x118
      - LTE_WINDOW
      - RW
@@ -437,7 +441,8 @@ ignored. The bits of a register that this page does not name read as 0.
    * - 0x21C
      - NR_ROOTS
      - RW
-     - Bits 3:0, number of roots, 1 to 8
+     - Bits 3:0, number of roots, 1 to 8. The block takes the count
+       modulo 8, with 0 meaning 8
    * - 0x220
      - NR_WINDOW
      - RW
@@ -460,6 +465,8 @@ The registers from 0x00C up are a shadow set. Writes to them change nothing
 in the ``clk`` domain until you commit. A commit copies the shadow set into
 the committed set of the ``reg_clk`` domain and sends it to the ``clk``
 domain, and ``COMMIT_BUSY`` stays set until the ``clk`` domain has taken it.
+``COMMIT_BUSY`` is also set while the ``clk`` domain is in reset or waits for
+its replay.
 A COMMIT written while ``COMMIT_BUSY`` is set is ignored, so poll
 ``COMMIT_BUSY`` before each commit. Shadow writes are allowed at any time and
 reach the ``clk`` domain with the next commit.

@@ -1,0 +1,64 @@
+#!/bin/sh
+# Control unit tests: register file and scheduler benches, top-level lint
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build="$root/build/control"
+mkdir -p "$build"
+cd "$build" || exit 1
+
+passed=0
+failed=0
+
+# Build and run one bench, counting its PASS and FAIL lines
+run_bench() {
+  bench=$1
+  shift
+  echo "building $bench"
+  rm -rf "obj_$bench"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+       --top-module "$bench" -Mdir "obj_$bench" "$@" "$root/tests/unit/control/$bench.sv" \
+       > "$bench.build.log" 2>&1; then
+    echo "FAIL $bench: build, see $build/$bench.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "running $bench"
+  "./obj_$bench/V$bench" > "$bench.log" 2>&1
+  grep -E "^(PASS|FAIL)" "$bench.log"
+  bench_passed=$(grep -c "^PASS" "$bench.log")
+  bench_failed=$(grep -c "^FAIL" "$bench.log")
+  if ! grep -q "passed, 0 failed" "$bench.log"; then
+    bench_failed=$((bench_failed > 0 ? bench_failed : 1))
+  fi
+  passed=$((passed + bench_passed))
+  failed=$((failed + bench_failed))
+}
+
+run_bench regs_tb "$root/rtl/prach_pkg.sv" "$root/rtl/prach_sync.sv" \
+  "$root/rtl/prach_reset_sync.sv" "$root/rtl/prach_regs.sv"
+run_bench scheduler_tb "$root/rtl/prach_pkg.sv" "$root/rtl/prach_scheduler.sv"
+
+# Lint the whole top, allowing only the package's unused constants
+echo "linting prach"
+ls "$root"/rtl/*.sv | grep -v prach_pkg.sv > files.f
+if verilator --lint-only -Wall -Wno-UNUSEDPARAM -I"$root/rtl" "$root/rtl/prach_pkg.sv" -f files.f \
+     "$root"/macros/*.v --top-module prach > lint.log 2>&1; then
+  echo "PASS lint"
+  passed=$((passed + 1))
+else
+  echo "FAIL lint, see $build/lint.log"
+  failed=$((failed + 1))
+fi
+
+# Run the chain model's timeline on its own small scenario
+echo "running the chain model"
+if /usr/bin/python3 "$root/model/prach_model.py" > model.log 2>&1 && grep -q "captured True" model.log; then
+  echo "PASS model_timeline"
+  passed=$((passed + 1))
+else
+  echo "FAIL model_timeline, see $build/model.log"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
