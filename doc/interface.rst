@@ -498,17 +498,21 @@ low for at least 4 ``reg_clk`` cycles, with both clocks running.
        the reset, the block sends the abort beat, asks the register side for
        the last committed configuration and sets ``CONFIG_VALID`` once it
        holds it. ``TIMING_VALID`` stays clear until you load the frame number
-       again. The register side keeps its registers and answers transfers
-       throughout.
+       again, and the status counters restart from 0. The register side keeps
+       its registers and answers transfers throughout.
    * - ``reg_rst_n`` alone
      - The shadow and committed sets return to their reset values and
        ``reg_ack`` is low. A commit in progress is abandoned. The ``clk``
        domain keeps its configuration and goes on detecting. Status reads
        return 0 until the next snapshot arrives.
    * - Both
-     - As both rows above.
+     - As both rows above. The replay then carries the reset values, so
+       ``CONFIG_VALID`` is set again once they have arrived, with both
+       technologies disabled.
 
-No port takes a transfer while the logic behind it is in reset. A transfer
+No port takes or offers a transfer while the logic behind it is in reset:
+``sample_tready``, ``report_tvalid`` and ``reg_ack`` are low from the edge at
+which the logic enters reset. A transfer
 between the clocks that a reset interrupts leaves the other side idle, and a
 request that falls while the other side is in reset is not taken as a new
 one.

@@ -1,0 +1,290 @@
+Verification
+============
+
+The top-level testbench, ``prach_tb`` in ``tb/prach_tb.sv``, checks the
+whole ``prach`` block at its ports against the interface specification and
+the chain model. It was written from the interface specification, the
+requirements and the plan, and it looks at nothing inside the design. Each
+run reads one case from ``tests/cases/NAME/``: the antenna streams, a
+register script and the report packets that the model expects. A run passes
+when its last line is ``BENCH PASS``. The first failed check prints
+``ERROR`` with the time, cycle and beat, and ends the run with ``BENCH
+FAIL``, unless you add ``+keep_going``.
+
+Running the bench
+-----------------
+
+Build the bench with Verilator and run one case at a time from the
+repository root::
+
+   verilator --binary --timing --top-module prach_tb -o prach_tb \
+       rtl/prach_pkg.sv rtl/*.sv macros/*.v tb/prach_tb.sv
+   obj_dir/prach_tb +test=workload +period_ns=0.904224
+
+``+test=NAME`` selects the case (``workload`` by default), and
+``+period_ns`` sets the ``clk`` period, which sign-off adds to every run.
+``reg_clk`` runs at 10 ns. Add ``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` for a random start state. The bench sets every one of
+its own variables before the first clock edge, so it does not depend on
+initial values. The bench also runs in the team's simulator, in four states
+and from a random two-state start, whose command lines are in ``tools/``.
+
+Sign-off runs these entries, all from the repository root:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Plusargs
+     - Start state
+   * - ``+test=workload``
+     - Zero
+   * - ``+test=preempt``
+     - Zero
+   * - ``+test=fullscale``
+     - Zero
+   * - ``+test=overrun``
+     - Zero
+   * - ``+test=spacing +verilator+rand+reset+2 +verilator+seed+5``
+     - Random
+   * - ``+test=backpressure``
+     - Zero
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - Random
+   * - ``+test=registers +verilator+rand+reset+2 +verilator+seed+8``
+     - Random
+
+The cases are generated, and you regenerate them after a change to the
+model or to a case with::
+
+   python3 tests/generate_cases.py [NAME ...]
+
+The generator synthesizes the streams with numpy, writes the script, and
+calls the chain model in ``model/`` for the expected packets.
+
+Stimulus
+--------
+
+The sample driver offers one beat every 36 ``clk`` cycles and holds a beat
+that is not taken, as AXI4-Stream requires. It also offers a beat in the
+first cycle after every ``clk`` reset ends. ``strobe_subframe`` and
+``strobe_slot`` rise together with the beat that opens a subframe, every
+30,720 beats from the case's first strobe.
+
+Each beat is a sum of bursts plus noise. A burst is a window onto a periodic
+table of complex 16-bit values with a complex gain for each antenna stream,
+and the bench forms stream s of beat n as::
+
+   sum over bursts of (gain[s] x table[(n - start + offset) mod period] + 2^14) >> 15
+     + (noise[s](n) >> noise_shift), saturated to 16 bits
+
+where ``noise[s]`` is a 32-bit xorshift sequence (I from its low half, Q from
+its high half). The tables hold:
+
+* LTE preambles of format 0, from x_u(n) = exp(-j pi u n (n+1) / 839)
+  with its cyclic shift, through an 839-point DFT onto 1.25 kHz subcarriers,
+  one period of 24,576 beats, with subcarrier 419 at -7.74 MHz. A user
+  burst is a cyclic prefix of 3,168 beats and the sequence, starting at the
+  subframe strobe plus the user's delay, and ``LTE_START`` is 3,168.
+* NR short-format preambles, from the 139-long sequence on 15 kHz
+  subcarriers, one period of 2,048 beats, with subcarrier 69 at 3.0 MHz (or
+  4.5 MHz after a change of oscillator step). A burst is the format's cyclic
+  prefix and R repetitions.
+* A tone, one period of 2,048 beats.
+
+``LTE_NCO_STEP`` and ``NR_NCO_STEP`` are the allocation centre in turns a
+beat, because the mixer multiplies by exp(-j 2 pi phase / 2^32). The bench
+keeps a checksum of the beats that it sends and compares it with the
+generator's, so a change on either side that breaks the equality of the two
+streams fails the run.
+
+Checks
+------
+
+The bench checks these rules in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Rule
+   * - Resets
+     - The logic is in reset from the third rising edge of its clock after
+       the reset input falls until the third rising edge after it rises. In
+       reset, ``sample_tready``, ``report_tvalid`` and ``reg_ack`` are low.
+       Out of reset, ``sample_tready`` is high. Reset inputs change on falling
+       edges, ``rst_n`` for at least 16 ``clk`` cycles and ``reg_rst_n`` for
+       at least 4 ``reg_clk`` cycles
+   * - Samples
+     - ``sample_stall_cycles`` counts cycles out of reset with
+       ``sample_tvalid`` high and ``sample_tready`` low
+   * - Reports
+     - While a beat waits for ``report_tready``, ``report_tvalid`` stays high
+       and ``report_tdata`` and ``report_tlast`` do not change. The first beat
+       after every ``clk`` reset, the first included, is the abort beat. A
+       packet is a header followed by detection beats, and the last has
+       ``report_tlast``. The header must equal the expected one exactly, and
+       the detection beats must equal the expected ones as a set
+   * - Register port
+     - ``reg_ack`` is high at one of the first five rising edges at which the
+       block sees ``reg_req`` (that is, within four cycles of seeing the
+       request), for exactly one cycle, and never without a request waiting.
+       Reads compare ``reg_rdata`` under a mask, and no bit is unknown
+   * - Outputs
+     - No control output is unknown after reset (this matters only in a
+       four-state simulator)
+
+Packets are compared in order within each technology, so NR packets may
+come between the packets of an LTE job, but never inside one. A ``clk``
+reset drops the packets that the abandoned jobs still owed, and a packet
+that the reset cut short is discarded when the abort beat comes.
+
+The expected header is built from the interface specification, field by
+field: technology, last root, overruns, frame and subframe counted from the
+loaded frame number, occasion, root index and root. The detection beats
+come from the model's window, delay, peak and noise, with the preamble
+index r x S + v modulo 64.
+
+Latency is counted from the cycle in which the bench hands over the
+occasion's last sample beat to the cycle in which the ``report_tlast`` beat
+of the packet with ``LAST_ROOT`` is taken, with ``report_tready`` high. Only
+the ``workload`` run prints latency figures, because only there is the
+engine otherwise idle. Every run prints ``sample_stall_cycles``.
+
+Status counters cross from the ``clk`` domain at least once every 64
+``reg_clk`` cycles, so the bench waits 150 ``reg_clk`` cycles after the last
+packet before it reads them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - Run
+     - What it checks
+     - Review findings
+     - Requirements
+   * - ``workload``
+     - An NR occasion (A1, 2 repetitions, 8 roots) and an LTE occasion (16
+       roots, even frames only) in one subframe, each job on an otherwise
+       idle engine, against the model packet by packet. Three NR and four
+       LTE users on roots other than 1, at several shifts and delays, with
+       noise. ``ENGINE_BUSY`` during each job, status and counters after.
+       Prints the three figures, and gives the activity for power
+     - R1, R3
+     - Latency bounds, detection and report format
+   * - ``preempt``
+     - An LTE job of 16 roots with the smallest window (spacing 2.0
+       points, 64 windows). NR occasion 0 is captured and processed while LTE
+       captures, NR occasion 1 is captured during the LTE job's inverse
+       transforms and preempts it at a root boundary, with its own packets.
+       A commit during the LTE capture changes every setting of both
+       technologies (roots, thresholds, windows, oscillator steps, ratios,
+       repetitions) and must change neither occasion of the running slot. A
+       commit during the LTE job applies from the next slot, whose NR
+       occasion runs on a new allocation, roots and repetitions after the
+       LTE job (a 256-point job after a 1,024-point one). The occasions are
+       in subframe 9 of frame 1,023, so the last headers carry frame 0,
+       subframe 0
+     - R5, R7, R8, R9
+     - Configuration per occasion, shared engine
+   * - ``fullscale``
+     - Full-scale LTE input clipped at the 16-bit limits, beside a tone at
+       +855 kHz from the PRACH centre at half scale, with the largest
+       window (one window of 1,024 points). A full-scale NR occasion of 12
+       repetitions (format B4) with the smallest window, captured while LTE
+       captures
+     - R2, R6
+     - Carrier extraction and resampling, overflow
+   * - ``overrun``
+     - Three NR occasions with no gap between them. The second finds the
+       accumulator held and is not captured, so the first header after it
+       (root 0 of occasion 0) has OVERRUNS 1, ``NR_OVERRUNS`` reads 1 and
+       ``NR_OCCASIONS`` 2. LTE is enabled for even frames in an odd frame
+       and must not start. Largest NR window
+     - R4
+     - Occasion memories, overrun reporting
+   * - ``spacing``
+     - Three NR occasions exactly 700 beats apart, the specified minimum
+       spacing, all captured, with a resampling ratio of 1 + 2^-14
+     - R4
+     - Resampler, NR occasion spacing
+   * - ``backpressure``
+     - ``report_tready`` held low for 1,500 beats during a job, then
+       toggling, then in bursts of three cycles, over packets of up to a
+       dozen detection beats
+     - R7
+     - Report stream
+   * - ``resets``
+     - ``reg_rst_n`` alone twice in mid-traffic, during a capture and during
+       its job, whose packets must still arrive; register reset values after
+       it. ``rst_n`` alone cutting a packet held by ``report_tready``, then
+       the abort beat and ``CONFIG_VALID`` from the replay. ``rst_n`` in each
+       third cycle of the replay, in each of six phases of a sample beat,
+       and in each fourth cycle of a commit. ``reg_rst_n`` in each cycle of
+       a read, of a write and of a commit, each followed by a commit that
+       must complete. Both resets together. A third occasion of the slot
+       after the ``clk`` reset must not be captured. After the frame number
+       is loaded again, the next slot's occasion must report normally.
+       Every reset is at its minimum length and is followed by a register
+       access and a sample beat in the first cycle out of reset
+     - R10, R12
+     - Resets, crossings, frame numbering
+   * - ``registers``
+     - Reset value of every register, readback of four patterns on every
+       RW register, writes to read-only and unmapped addresses ignored,
+       aliases in address bits 1 and 0 and in the high bits, transfers with
+       ``reg_req`` held high, ``STATUS`` after a commit and after the frame
+       number is loaded
+     -
+     - Register port
+
+Figures
+-------
+
+The ``workload`` run prints ``FIGURE lte_report_cycles``, ``FIGURE
+nr_report_cycles`` and ``FIGURE sample_stall_cycles``. Every other run
+prints ``sample_stall_cycles`` only. The limits are the maximum over the runs:
+150,000 cycles for LTE with 16 roots, 25,000 for NR with 8 roots, and no
+stall.
+
+Timeline of a case
+------------------
+
+The generator places every register transfer, reset and wait of a run on a
+timeline of beats, with two beats as an upper bound for one register
+transfer. Where a commit must reach the ``clk`` domain before a strobe, the
+script holds a deadline, and the bench fails the run if it reaches the
+deadline late. It also fails a run whose script falls behind a beat it must
+wait for, so a slow register port cannot silently move an occasion to
+another configuration. Each wait for packets has a deadline in beats: the
+occasion's last sample plus 1,200 beats for NR and 5,500 for LTE. A
+watchdog ends a run that hangs elsewhere.
+
+The expected overrun counts follow from the rules of the interface
+specification. An NR occasion that starts within one beat of the previous
+occasion's last sample finds the accumulator held, because the job holds it
+for at least the 2,048 + 8 x 2,048 engine cycles of its passes, and the
+overrun comes before the first header of that job. An occasion that starts
+700 beats after the previous one on an idle engine is captured.
+
+Known gaps
+----------
+
+* ``CONFIG_VALID`` after both resets and before the first commit is not
+  checked, because the interface specification does not say whether the
+  replay of a reset-valued committed set counts as a configuration.
+* Whether ``rst_n`` clears the status counters is not specified, so the
+  ``resets`` run reads no counter after a ``clk`` reset.
+* ``LTE_OVERRUNS`` is only seen at 0. An LTE overrun needs two subframes,
+  and the overrun would land in a header of the running LTE job at a time
+  that the specification leaves open.
+* A COMMIT written while ``COMMIT_BUSY`` is set is not tested, because the
+  bench cannot make sure that the bit is still set when the write arrives.
+* Resets fall in each cycle of a commit and of the replay, but they meet
+  the status snapshot crossing only by chance.
+* Both resets together are applied at one phase only, besides the start of
+  every run.

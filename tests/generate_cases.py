@@ -1,0 +1,594 @@
+#!/usr/bin/env python3
+"""Testbench case generator."""
+
+import copy
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import cases_script as cs  # noqa: E402
+import cases_signals as sig  # noqa: E402
+
+try:
+    import prach_model  # noqa: E402
+except ImportError:
+    prach_model = None
+
+GENERATOR = "tests/generate_cases.py"
+OUTPUT = os.path.join(HERE, "cases")
+
+LTE = 0
+NR = 1
+
+# Allocation centres: subcarrier (N-1)/2 of each allocation
+LTE_CENTRE_HZ = -7740000.0
+NR_CENTRE_HZ = 3000000.0
+NR_OTHER_CENTRE_HZ = 4500000.0
+
+# Beats of stream after an occasion's last sample that the model needs
+LOOKAHEAD_BEATS = 600
+
+# Beats after an occasion's last sample by which its job normally ends (the
+# latency bounds), and by which the bench gives up on its packets
+JOB_BEATS = {0: 4200, 1: 700}
+DEADLINE_BEATS = {0: 5500, 1: 1200}
+
+
+def fp16(value):
+    """Code of the 16-bit floating-point format nearest to value."""
+    if value <= 0:
+        return 0
+    exponent = int(np.floor(np.log2(value)))
+    fraction = int(round((value / 2.0 ** exponent - 1) * 1024))
+    if fraction == 1024:
+        exponent += 1
+        fraction = 0
+    return ((exponent + 15) << 10) | fraction
+
+
+def window_code(points):
+    """Window spacing with 8 fraction bits."""
+    return int(round(points * 256))
+
+
+def lte_config(**changes):
+    config = {
+        "enable": True, "nco_step": sig.nco_step(LTE_CENTRE_HZ), "ratio": cs.RATIO_ONE,
+        "subframes": 0x001, "even_frames": False, "start": sig.LTE_CP,
+        "repetitions": 1, "occasions": 1, "period": 0,
+        "roots": [129, 2, 838, 420, 22, 700, 1, 417, 5, 300, 64, 555, 811, 33, 100, 419],
+        "window": window_code(26 * 1024 / 839), "shifts": 32, "threshold": fp16(10.0),
+    }
+    config.update(changes)
+    return config
+
+
+def nr_config(**changes):
+    config = {
+        "enable": True, "nco_step": sig.nco_step(NR_CENTRE_HZ), "ratio": cs.RATIO_ONE,
+        "slots": 0x001, "start": 400, "repetitions": 2, "occasions": 1, "period": 0,
+        "roots": [37, 2, 137, 70, 5, 100, 64, 138],
+        "window": window_code(13 * 256 / 139), "shifts": 10, "threshold": fp16(8.0),
+        "cp": sig.NR_CP["A1"],
+    }
+    config.update(changes)
+    return config
+
+
+def off(config):
+    result = copy.deepcopy(config)
+    result["enable"] = False
+    return result
+
+
+class Case:
+    """One testbench run: its stream, script, occasions and expected packets."""
+
+    def __init__(self, name, seed, noise_shift=6, first_strobe=None):
+        self.name = name
+        self.seed = seed
+        self.stream = sig.Stream(noise_shift, seed)
+        self.script = cs.Script()
+        self.first_strobe = first_strobe
+        self.frame = None
+        self.occasions = []
+        self.counts = None
+        self.extra_beats = 0
+        self.ue_seed = seed * 1000
+
+    # Timeline
+
+    def strobe(self, index):
+        return self.first_strobe + sig.SUBFRAME_BEATS * index
+
+    def numbers(self, index):
+        """Frame and subframe of strobe index, counted from the loaded number."""
+        frame, subframe = self.frame
+        total = subframe + index
+        return (frame + total // 10) % 1024, total % 10
+
+    def prologue(self, config, frame, reset_values=True):
+        """Reset values, configuration and the first strobe after it."""
+        if reset_values:
+            self.script.check_reset_values()
+        self.script.configure(config, frame=frame)
+        self.frame = frame
+        if self.first_strobe is None:
+            self.first_strobe = (self.script.beat + 40 + 99) // 100 * 100
+        self.script.deadline(self.first_strobe - 20)
+
+    def commit(self, config, at_beat, frame=None, before=None):
+        """Commit a configuration, starting at a beat and done before another."""
+        self.script.wait_beat(at_beat)
+        self.script.configure(config, frame=frame)
+        if before is not None:
+            self.script.deadline(before)
+
+    # Occasions
+
+    def occasion(self, tech, strobe_index, config, k=0, epoch=0, overruns=0, measure=False):
+        """A captured occasion whose packets the bench must see."""
+        strobe = self.strobe(strobe_index)
+        if tech == LTE:
+            start = strobe + config["start"]
+            length = 1024 * 24
+        else:
+            start = strobe + config["start"] + k * config["period"]
+            length = config["repetitions"] * 2048
+        frame, subframe = self.numbers(strobe_index)
+        occasion = {
+            "tech": tech, "strobe": strobe, "config": copy.deepcopy(config), "k": k,
+            "start": start, "last": start + length - 1, "epoch": epoch, "overruns": overruns,
+            "measure": measure, "frame": frame, "subframe": subframe,
+        }
+        self.occasions.append(occasion)
+        return occasion
+
+    # Users
+
+    def lte_user(self, strobe_index, u, shift, delay, amplitude, centre=LTE_CENTRE_HZ):
+        values = sig.preamble_table(u, shift, sig.LTE_LENGTH, sig.LTE_PERIOD, centre, sig.LTE_SPACING)
+        self.ue_seed += 1
+        start = self.strobe(strobe_index) + delay
+        self.stream.burst("lte_%d_%d_%d" % (u, shift, int(centre)), values, start,
+                          sig.LTE_CP + sig.LTE_PERIOD, -sig.LTE_CP, sig.gains(amplitude, self.ue_seed))
+
+    def nr_user(self, strobe_index, config, k, u, shift, delay, amplitude, centre=NR_CENTRE_HZ):
+        values = sig.preamble_table(u, shift, sig.NR_LENGTH, sig.NR_PERIOD, centre, sig.NR_SPACING)
+        self.ue_seed += 1
+        cp = config["cp"]
+        start = self.strobe(strobe_index) + config["start"] + k * config["period"] - cp + delay
+        self.stream.burst("nr_%d_%d_%d" % (u, shift, int(centre)), values, start,
+                          cp + config["repetitions"] * sig.NR_PERIOD, -cp, sig.gains(amplitude, self.ue_seed))
+
+    def tone(self, frequency, start, length, amplitude):
+        values = sig.tone_table(frequency, sig.NR_PERIOD)
+        self.ue_seed += 1
+        self.stream.burst("tone_%d" % int(frequency), values, start, length, 0,
+                          sig.gains(amplitude, self.ue_seed, spread_db=1.0))
+
+    # Closing checks
+
+    def done_beats(self):
+        """Beats by which every job normally ends, and the deadline for them."""
+        typical = max(o["last"] + JOB_BEATS[o["tech"]] for o in self.occasions)
+        deadline = max(o["last"] + DEADLINE_BEATS[o["tech"]] for o in self.occasions)
+        return typical, deadline + self.extra_beats
+
+    def finish(self, counts=None):
+        """Wait for every packet, then check status and counters."""
+        if self.occasions:
+            self.script.expect_done(*self.done_beats())
+        self.script.wait_reg(150)
+        if counts is not None:
+            lte_occasions, nr_occasions, reports, lte_overruns, nr_overruns = counts
+            self.script.read("LTE_OCCASIONS", lte_occasions)
+            self.script.read("NR_OCCASIONS", nr_occasions)
+            self.script.read("REPORTS", reports)
+            self.script.read("LTE_OVERRUNS", lte_overruns)
+            self.script.read("NR_OVERRUNS", nr_overruns)
+        self.script.end()
+
+    # Output
+
+    def stream_beats(self):
+        last = max([o["last"] for o in self.occasions] + [self.script.beat])
+        return last + LOOKAHEAD_BEATS
+
+    def expected_packets(self, samples):
+        """Expected packets of every occasion, in order of capture within each technology.
+
+        The chain model gives each root's packet. Its header must equal the
+        one built here from the interface specification, field by field.
+        """
+        packets = []
+        for occasion in sorted(self.occasions, key=lambda o: (o["tech"], o["last"])):
+            config = occasion["config"]
+            roots = config["roots"]
+            beats = samples[occasion["strobe"]:occasion["last"] + LOOKAHEAD_BEATS]
+            settings = dict(config, root_count=len(roots), roots=list(roots) + [0] * (16 - len(roots)))
+            header = {"frame": occasion["frame"], "subframe": occasion["subframe"],
+                      "overruns": occasion["overruns"]}
+            if occasion["tech"] == LTE:
+                result = prach_model.lte_job(beats, settings, header)
+            else:
+                result = prach_model.nr_job(beats, settings, header, occasion["k"])
+            if len(result) != len(roots):
+                raise ValueError("model gives %d packets for %d roots" % (len(result), len(roots)))
+            for r, u in enumerate(roots):
+                beats_list = [int(data) for data, _last in result[r]]
+                header_beat_here = header_beat(occasion, r, u, len(roots))
+                if beats_list[0] != header_beat_here:
+                    raise ValueError("model header %016x differs from %016x" % (beats_list[0], header_beat_here))
+                packets.append((occasion, r == len(roots) - 1, header_beat_here, beats_list[1:]))
+        return packets
+
+    def write(self):
+        folder = os.path.join(OUTPUT, self.name)
+        os.makedirs(folder, exist_ok=True)
+        beats = self.stream_beats()
+        samples = self.stream.render(beats)
+        packets = self.expected_packets(samples) if prach_model is not None else []
+        expect_lines = []
+        for occasion, last_root, header, beats_list in packets:
+            measure = 0
+            if last_root and occasion["measure"]:
+                measure = 1 if occasion["tech"] == LTE else 2
+            tag = (1 << 60) | (occasion["epoch"] << 52) | (len(beats_list) << 44) | (measure << 42) \
+                | (occasion["last"] if measure else 0)
+            expect_lines.append("%016x%016x" % (tag, header))
+            for beat in beats_list:
+                expect_lines.append("%016x%016x" % (2 << 60, beat))
+        info = [0] * 16
+        info[0] = cs.ID_VALUE
+        info[1] = self.first_strobe
+        checked = max([o["last"] for o in self.occasions] + [self.first_strobe]) + 100
+        info[2] = checked
+        info[3] = sig.checksum(samples[:checked])
+        info[4] = int((beats + self.extra_beats + 6000) * 36)
+        info[5] = self.stream.noise_shift
+        info[6] = len(self.stream.bursts)
+        info[7] = len(expect_lines)
+        info[8:16] = self.stream.seeds
+        for b in self.stream.bursts:
+            words = [b["start"], b["length"], b["base"], b["period"], b["offset"]]
+            words += [((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF) for i, q in b["gain"]]
+            info += words + [0] * (16 - len(words))
+        table = np.concatenate(self.stream.tables) if self.stream.tables else np.zeros((0, 2), dtype=np.int64)
+        table_lines = ["%08x" % (((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF)) for i, q in table]
+        heading = "// Generated by %s for case %s; do not edit" % (GENERATOR, self.name)
+        write_lines(os.path.join(folder, "info.hex"), heading, ["%08x" % (w & 0xFFFFFFFF) for w in info])
+        write_lines(os.path.join(folder, "tables.hex"), heading, table_lines)
+        write_lines(os.path.join(folder, "script.hex"), heading, self.script.encode())
+        write_lines(os.path.join(folder, "expect.hex"), heading, expect_lines)
+        detections = sum(len(p[3]) for p in packets)
+        print("%s: %d beats, %d bursts, %d table words, %d script steps, %d packets with %d detections%s"
+              % (self.name, beats, len(self.stream.bursts), len(table), len(self.script.entries),
+                 len(packets), detections, "" if prach_model is not None else " (no model: reports left out)"))
+        for occasion, _last, header, beats_list in packets:
+            if beats_list:
+                print("  %s frame %d subframe %d occasion %d root %d: windows %s"
+                      % ("NR" if occasion["tech"] else "LTE", occasion["frame"], occasion["subframe"],
+                         occasion["k"], (header >> 35) & 0xF, [(b >> 50) & 0x3F for b in beats_list]))
+
+
+def write_lines(path, heading, lines):
+    with open(path, "w") as handle:
+        handle.write(heading + "\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def header_beat(occasion, r, u, count):
+    """Header beat of root r, field by field as the interface gives it."""
+    beat = 0b01 << 62
+    beat |= occasion["tech"] << 61
+    beat |= int(r == count - 1) << 60
+    beat |= (min(occasion["overruns"], 15) if r == 0 else 0) << 56
+    beat |= (occasion["frame"] & 0x3FF) << 46
+    beat |= (occasion["subframe"] & 0xF) << 42
+    beat |= (occasion["k"] & 0x7) << 39
+    beat |= (r & 0xF) << 35
+    beat |= (u & 0x3FF) << 25
+    return beat
+
+
+# Runs
+
+def case_workload():
+    """LTE with 16 roots and NR with 8, each on an otherwise idle engine."""
+    case = Case("workload", 1)
+    lte = lte_config(even_frames=True)
+    nr = nr_config()
+    case.prologue({"lte": lte, "nr": nr}, (100, 0))
+    s0 = case.strobe(0)
+    nr_occasion = case.occasion(NR, 0, nr, measure=True)
+    lte_occasion = case.occasion(LTE, 0, lte, measure=True)
+    case.lte_user(0, 129, 78, 120, 0.25)
+    case.lte_user(0, 129, 78, 1650, 0.12)
+    case.lte_user(0, 2, 130, 30, 0.18)
+    case.lte_user(0, 838, 0, 400, 0.30)
+    case.nr_user(0, nr, 0, 37, 26, 40, 0.30)
+    case.nr_user(0, nr, 0, 137, 91, 16, 0.20)
+    case.nr_user(0, nr, 0, 2, 0, 100, 0.15)
+    case.script.wait_beat(s0 + 60)
+    case.script.poll("STATUS", 0x6, 0x7)
+    case.script.wait_beat(nr_occasion["last"] + 250)
+    case.script.read("STATUS", cs.STATUS_ENGINE_BUSY, cs.STATUS_ENGINE_BUSY)
+    case.script.wait_beat(lte_occasion["last"] + 1000)
+    case.script.read("STATUS", cs.STATUS_ENGINE_BUSY, cs.STATUS_ENGINE_BUSY)
+    case.script.expect_done(*case.done_beats())
+    case.script.wait_reg(150)
+    case.script.read("STATUS", 0x6, 0xF)
+    case.finish((1, 1, 24, 0, 0))
+    return case
+
+
+def case_preempt():
+    """Commits during capture and processing, NR capture and preemption during an LTE job."""
+    case = Case("preempt", 2)
+    # Subframe 9 of frame 1,023 is followed by subframe 0 of frame 0
+    lte_a = lte_config(window=512, shifts=64, threshold=fp16(12.0), subframes=0x200)
+    nr_a = nr_config(slots=0x200, repetitions=1, occasions=2, start=300, period=27900,
+                     roots=[11, 120, 3, 77], cp=sig.NR_CP["A1"])
+    case.prologue({"lte": lte_a, "nr": nr_a}, (1023, 9))
+    s0 = case.strobe(0)
+    lte_occasion = case.occasion(LTE, 0, lte_a)
+    case.occasion(NR, 0, nr_a, k=0)
+    case.occasion(NR, 0, nr_a, k=1)
+    case.lte_user(0, 420, 0, 24, 0.25)
+    case.lte_user(0, 1, 2, 60, 0.2)
+    case.nr_user(0, nr_a, 0, 11, 0, 8, 0.3)
+    case.nr_user(0, nr_a, 1, 120, 13, 24, 0.3)
+    case.nr_user(0, nr_a, 1, 3, 40, 0, 0.2)
+
+    # Commit B during the LTE capture changes every setting of both technologies
+    lte_b = lte_config(roots=[5, 6, 7], threshold=fp16(3.0), nco_step=sig.nco_step(LTE_CENTRE_HZ + 15000),
+                       ratio=cs.RATIO_ONE + 0x10000, window=window_code(15 * 1024 / 839), shifts=55)
+    nr_b = nr_config(slots=0x201, repetitions=4, occasions=1, start=500, roots=[9],
+                     nco_step=sig.nco_step(NR_OTHER_CENTRE_HZ), ratio=cs.RATIO_ONE - 0x10000,
+                     threshold=fp16(2.0), window=512, shifts=64)
+    case.commit({"lte": lte_b, "nr": nr_b}, s0 + 10000)
+
+    # Commit C during the LTE job applies from subframe 1
+    lte_c = lte_config(enable=False, roots=[3], subframes=0x201)
+    nr_c = nr_config(slots=0x001, repetitions=2, occasions=1, start=100, roots=[66, 67, 1],
+                     nco_step=sig.nco_step(NR_OTHER_CENTRE_HZ), threshold=fp16(6.0),
+                     window=window_code(23 * 256 / 139), shifts=6)
+    case.commit({"lte": lte_c, "nr": nr_c}, lte_occasion["last"] + 1300, before=case.strobe(1) - 100)
+    case.script.read("STATUS", cs.STATUS_ENGINE_BUSY, cs.STATUS_ENGINE_BUSY)
+    case.occasion(NR, 1, nr_c)
+    case.nr_user(1, nr_c, 0, 66, 23, 40, 0.3, centre=NR_OTHER_CENTRE_HZ)
+    case.nr_user(1, nr_c, 0, 1, 46, 8, 0.3, centre=NR_OTHER_CENTRE_HZ)
+    case.finish((1, 3, 16 + 4 + 4 + 3, 0, 0))
+    return case
+
+
+def case_fullscale():
+    """Full-scale LTE beside a strong tone, and NR at 12 repetitions, back to back."""
+    case = Case("fullscale", 3)
+    lte = lte_config(roots=[838, 129], window=0x3FFFF, shifts=1, threshold=fp16(8.0), subframes=0x200)
+    nr = nr_config(slots=0x200, repetitions=12, start=1136, cp=sig.NR_CP["B4"], window=512, shifts=64,
+                   threshold=fp16(16.0), roots=[138, 1, 69, 70, 2, 137, 25, 114])
+    case.prologue({"lte": lte, "nr": nr}, (1023, 9))
+    s0 = case.strobe(0)
+    case.occasion(NR, 0, nr)
+    case.occasion(LTE, 0, lte)
+    case.lte_user(0, 838, 10, 0, 1.0)
+    case.nr_user(0, nr, 0, 138, 5, 16, 1.0)
+    case.tone(LTE_CENTRE_HZ + 855000, s0, sig.LTE_CP + sig.LTE_PERIOD + 600, 0.5)
+    case.finish((1, 1, 10, 0, 0))
+    return case
+
+
+def case_overrun():
+    """Three NR occasions with no gap: the second finds the accumulator held."""
+    case = Case("overrun", 4)
+    nr = nr_config(slots=0x010, repetitions=1, occasions=3, start=300, period=2048, window=0xFFFF, shifts=1,
+                   cp=sig.NR_CP["A1"], roots=[100, 12, 7, 99, 50, 51, 52, 53])
+
+    # LTE is enabled for even frames only, and frame 77 is odd
+    lte = lte_config(even_frames=True, subframes=0x010)
+    case.prologue({"lte": lte, "nr": nr}, (77, 4))
+    case.occasion(NR, 0, nr, k=0, overruns=1)
+    case.occasion(NR, 0, nr, k=2)
+    case.nr_user(0, nr, 0, 100, 0, 40, 0.3)
+    case.nr_user(0, nr, 1, 12, 0, 40, 0.3)
+    case.nr_user(0, nr, 2, 52, 0, 80, 0.3)
+    case.finish((0, 2, 16, 0, 1))
+    return case
+
+
+def case_spacing():
+    """NR occasions exactly the minimum spacing apart, with a resampling ratio off 1."""
+    case = Case("spacing", 5)
+    nr = nr_config(repetitions=1, occasions=3, start=300, period=2048 + 700, cp=sig.NR_CP["A1"],
+                   ratio=cs.RATIO_ONE + 0x10000, slots=0x3FF)
+    case.prologue({"lte": off(lte_config()), "nr": nr}, (200, 7))
+    for k in range(3):
+        case.occasion(NR, 0, nr, k=k)
+        case.nr_user(0, nr, k, nr["roots"][k], 13 * k, 8 * k, 0.25)
+    case.finish((0, 3, 24, 0, 0))
+    return case
+
+
+def case_backpressure():
+    """Report backpressure held and toggling, with many detections a packet."""
+    case = Case("backpressure", 6)
+    nr = nr_config(slots=0x004, repetitions=1, occasions=2, start=300, period=6000, window=512, shifts=64,
+                   threshold=fp16(4.0), cp=sig.NR_CP["A1"])
+    case.prologue({"lte": off(lte_config()), "nr": nr}, (5, 2))
+    first = case.occasion(NR, 0, nr, k=0)
+    second = case.occasion(NR, 0, nr, k=1)
+    for k in range(2):
+        case.nr_user(0, nr, k, 37, 0, 0, 0.3)
+        case.nr_user(0, nr, k, 37, 20, 8, 0.2)
+        case.nr_user(0, nr, k, 2, 50, 16, 0.25)
+    case.script.wait_beat(first["last"])
+    case.script.ready(cs.READY_LOW)
+    case.script.wait_beat(first["last"] + 1500)
+    case.script.ready(cs.READY_TOGGLE)
+    case.script.wait_packets(NR, 8, first["last"] + 2500, first["last"] + 4000)
+    case.script.ready(cs.READY_HIGH)
+    case.script.wait_beat(second["last"] - 100)
+    case.script.ready(cs.READY_BURSTS, 3)
+    case.extra_beats = 3000
+    case.finish((0, 2, 16, 0, 0))
+    return case
+
+
+def case_resets():
+    """Each reset alone and both together, in mid-traffic and in every phase of a transfer."""
+    case = Case("resets", 7)
+    nr = nr_config(slots=0x008, repetitions=1, occasions=3, start=300, period=4000, window=512,
+                   shifts=64, threshold=fp16(4.0), cp=sig.NR_CP["A1"], roots=[37, 2, 90, 91])
+    lte = off(lte_config())
+    config = {"lte": lte, "nr": nr}
+    case.prologue(config, (600, 3))
+    s0 = case.strobe(0)
+    first = case.occasion(NR, 0, nr, k=0)
+    second = case.occasion(NR, 0, nr, k=1)
+    case.nr_user(0, nr, 0, 37, 0, 0, 0.3)
+    case.nr_user(0, nr, 1, 2, 10, 8, 0.3)
+
+    # The third occasion comes after rst_n and must not be captured
+    case.nr_user(0, nr, 2, 90, 0, 8, 0.3)
+
+    # reg_rst_n alone during capture and during the job: the clk side goes on
+    case.script.wait_beat(first["start"] + 800)
+    case.script.reset(cs.RESET_REG)
+    for name, _address, access, _mask, reset in cs.REGISTERS:
+        if access == "RW":
+            case.script.read(name, reset)
+    case.script.wait_beat(first["last"] + 150)
+    case.script.reset(cs.RESET_REG)
+    case.script.wait_packets(NR, 4, first["last"] + JOB_BEATS[NR], first["last"] + DEADLINE_BEATS[NR])
+
+    # The clk side counted through both register resets
+    case.script.poll("NR_OCCASIONS", 1, 0xFFFF)
+    case.script.poll("REPORTS", 4, 0xFFFF)
+    case.script.configure(config)
+
+    # rst_n alone cuts a packet of the second occasion
+    case.script.ready(cs.READY_CUT)
+    case.script.wait_cut(second["last"] + 300, second["last"] + DEADLINE_BEATS[NR])
+    case.script.reset(cs.RESET_CLK)
+    case.script.ready(cs.READY_HIGH)
+    case.script.poll("STATUS", cs.STATUS_CONFIG_VALID, 0x6)
+    epoch = 1
+
+    # rst_n in each cycle of the configuration replay
+    for delay in range(0, 96, 3):
+        case.script.reset(cs.RESET_CLK, delay=delay, flags=cs.NO_ACCESS)
+        epoch += 1
+    case.script.poll("STATUS", cs.STATUS_CONFIG_VALID, 0x7)
+
+    # rst_n at each phase of a sample beat
+    for delay in range(0, 6):
+        case.script.reset(cs.RESET_CLK, delay=delay, flags=cs.FROM_BEAT)
+        epoch += 1
+
+    # rst_n in each cycle of a commit
+    for offset in range(0, 100, 4):
+        case.script.reset_in(cs.RESET_CLK, True, "CONTROL", 1, offset)
+        case.script.poll("STATUS", cs.STATUS_CONFIG_VALID, 0x3)
+        epoch += 1
+
+    # reg_rst_n at each phase of a read and of a write
+    for offset in range(0, 7):
+        case.script.reset_in(cs.RESET_REG, False, "ID", 0, offset)
+    for offset in range(0, 7):
+        case.script.reset_in(cs.RESET_REG, True, "NR_START", 0x1234, offset)
+        case.script.read("NR_START", 0)
+
+    # reg_rst_n in each cycle of a commit, each followed by a commit that must complete
+    for offset in range(0, 10):
+        case.script.write("NR_ENABLE", 1)
+        case.script.reset_in(cs.RESET_REG, True, "CONTROL", 1, offset)
+        case.script.poll("STATUS", 0, cs.STATUS_COMMIT_BUSY)
+        case.script.write("CONTROL", 1)
+        case.script.poll("STATUS", cs.STATUS_CONFIG_VALID, 0x3)
+
+    # Both together, then no occasion may start before the frame number is loaded again
+    case.script.reset(cs.RESET_BOTH)
+    epoch += 1
+    case.script.wait_reg(100)
+    case.script.read("STATUS", 0, cs.STATUS_TIMING_VALID)
+
+    # Reload; only slot 1's first occasion follows
+    final = nr_config(slots=0x010, repetitions=1, occasions=1, start=300, window=512, shifts=64,
+                      threshold=fp16(4.0), cp=sig.NR_CP["A1"], roots=[37, 2, 90, 91])
+    reload_beat = max(case.script.beat + 50, s0 + 8300 + 2048 + 600)
+    case.commit({"lte": lte, "nr": final}, reload_beat, frame=(600, 4), before=case.strobe(1) - 100)
+    case.frame = (600, 3)
+    case.occasion(NR, 1, final, epoch=epoch)
+    case.nr_user(1, final, 0, 90, 0, 24, 0.3)
+    case.finish(None)
+    return case
+
+
+def case_registers():
+    """Register port: reset values, readback, aliases, chained transfers and status."""
+    case = Case("registers", 8)
+    script = case.script
+    script.check_reset_values()
+    for pattern in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x00000000):
+        script.check_readback(pattern)
+    for name, address, access, _mask, reset in cs.REGISTERS:
+        if access == "RW":
+            script.write(address, reset)
+    for name, address, access, _mask, reset in cs.REGISTERS:
+        if access == "RO":
+            script.write(address, 0xFFFFFFFF)
+    for address in cs.UNMAPPED:
+        script.write(address, 0xFFFFFFFF)
+    script.check_reset_values()
+    for offset in (1, 2, 3):
+        script.read(offset, cs.ID_VALUE)
+    script.write(0x10E, 0x155)
+    script.read(0x10F, 0x155)
+    script.read("LTE_SUBFRAMES", 0x155)
+    script.chain(True)
+    for r in range(16):
+        script.write("LTE_ROOT%d" % r, 1 + 52 * r)
+        script.read("LTE_ROOT%d" % r, 1 + 52 * r)
+    for r in range(8):
+        script.read("NR_ROOT%d" % r, 0)
+        script.write("NR_ROOT%d" % r, 130 - r)
+    for r in range(8):
+        script.read("NR_ROOT%d" % r, 130 - r)
+    script.read("ID", cs.ID_VALUE)
+    script.chain(False)
+    script.wait_reg(100)
+    script.read("STATUS", 0, 0xD)
+    config = {"lte": off(lte_config()), "nr": off(nr_config())}
+    case.prologue(config, (0, 0), reset_values=False)
+    case.script.wait_beat(case.strobe(0) + 60)
+    case.script.poll("STATUS", 0x6, 0xF)
+    case.finish((0, 0, 0, 0, 0))
+    return case
+
+
+CASES = [case_workload, case_preempt, case_fullscale, case_overrun, case_spacing,
+         case_backpressure, case_resets, case_registers]
+
+
+def main(names):
+    if prach_model is None:
+        print("model/prach_model.py not found: writing stimulus and scripts without expected reports")
+    for builder in CASES:
+        name = builder.__name__[len("case_"):]
+        if names and name not in names:
+            continue
+        print("case %s ..." % name, flush=True)
+        builder().write()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
