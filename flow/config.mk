@@ -1,0 +1,63 @@
+# Layout flow settings for prach
+
+export PRACH_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_BUILD ?= $(PRACH_ROOT)/build/flow
+
+# Design and platform
+export DESIGN_NAME = prach
+export DESIGN_NICKNAME = prach
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PRACH_ROOT)/build/platform/asap7
+export WORK_HOME = $(FLOW_BUILD)/orfs
+export FLOW_VARIANT = base
+
+# Libraries at the slow corner, LVT first
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/results/synth/prach.v
+export SDC_FILE = $(PRACH_ROOT)/constraints/prach.func.sdc
+export PRACH_SDC = $(SDC_FILE)
+export POST_SYNTH_TCL = $(PRACH_ROOT)/flow/scan_controls.tcl
+
+# Floorplan
+# core_size.mk holds DIE_AREA and CORE_AREA, derived from the synthesized
+# area by flow/core_size.tcl
+-include $(FLOW_BUILD)/core_size.mk
+export FOOTPRINT_TCL = $(PRACH_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PRACH_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PRACH_ROOT)/flow/macros.tcl
+export RTLMP_ARGS = -halo_width 1.08 -halo_height 0.54
+export MACRO_PLACE_HALO = 1.08 0.54
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_MACRO_PLACE_TCL = $(PRACH_ROOT)/flow/check_macros.tcl
+export PDN_TCL = $(PRACH_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PRACH_ROOT)/flow/check_supply.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PRACH_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PRACH_ROOT)/flow/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(PRACH_ROOT)/flow/check_placed.tcl
+export DONT_BUFFER_PORTS = 0
+
+# Clock tree
+# The SDC is read again once the tree stands, so that port delays follow the
+# mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PRACH_ROOT)/flow/post_cts.tcl
+
+# Runs repeat exactly with a fixed thread count and seed
+export NUM_CORES ?= 6
+export OR_SEED = 1
