@@ -1,0 +1,67 @@
+# Synthesis of prach with gatesyn
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set out_dir $::env(SYNTH_OUT_DIR)
+file mkdir $out_dir
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow corner, LVT first so that flops and clock buffers are LVT
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  lappend libraries $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend libraries $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+  lappend libraries $lib_dir/$macro.lib
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Keep scan twins for every flop
+# DFFHQx4 and DFFLQx4 have no scan version, and the scan flops themselves
+# come in after the floorplan.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+
+# Keep every flop LVT
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DH*_ASAP7_75t_R DH*_ASAP7_75t_SL DL*_ASAP7_75t_R DL*_ASAP7_75t_SL}
+
+# Keep registers as written
+# Equivalence and the sign-off RTL check pair registers by name, so no
+# register may be dropped, joined or stored inverted.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read the design
+set parameters {}
+foreach {name value} $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $name=$value
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Keep the instantiated clock gates
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+# List the synchronizers, which stay off the scan chains
+set synchronizers [open $out_dir/synchronizers.txt w]
+foreach module {prach_sync prach_reset_sync} {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $module"] {
+    puts $synchronizers "[get_full_name $cell] $module"
+  }
+}
+close $synchronizers
+
+# Synthesize
+synthesize -stages $out_dir/stages
+report_results
+report_cell_usage > $out_dir/cell_usage.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 20 > $out_dir/timing.rpt
+write_netlist $out_dir/prach.v
