@@ -309,6 +309,11 @@ it once the root queue is full. A beat on the port never changes while it
 waits. After reset the first beat is the abort beat. ``scan_done`` pulses for
 one cycle when a root's last beat enters the queue.
 
+The port register of ``report_tvalid`` is cleared by the synchronous reset
+one edge after the reset is asserted, so the port output is also gated by
+``reset``. A beat that waits when the reset comes is therefore withdrawn at
+once and never taken in reset.
+
 The detector holds two roots: ``root_info_ready`` is low while one root is
 being scanned and the next is accumulating, and a root's information must
 arrive before its first inverse pass.
@@ -373,7 +378,8 @@ Ports
        ``report_tlast``
      - out, out, in, out
      - 64, 1, 1, 1
-     - Report port, driven from registers
+     - Report port, driven from registers. ``report_tvalid`` is also
+       gated by ``reset``
 
 Unit tests
 ----------
@@ -386,5 +392,9 @@ and runs the ``prach_zc`` testbench on 23 passes of roots 1, 2, 129 and 838
 no gap, NR with spacing 2.0 and 64 windows, spacing 23.94 with 10 windows,
 three windows of 69.5 with one window all zero and threshold 0, and every
 window reported), each with ``report_tready`` always high, low 60% of the
-time with gaps in the outputs, and low 95% of the time. It ends with a line
+time with gaps in the outputs, and low 95% of the time. After the packets
+of a setting, the testbench repeats root 0 with ``report_tready`` low and
+asserts reset while its first beat waits, which checks that
+``report_tvalid`` is low in every reset cycle and that the abort beat comes
+first after it. The script ends with a line
 of the form ``N passed, N failed`` and exits non-zero on a failure.

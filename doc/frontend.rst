@@ -452,6 +452,10 @@ four units in Verilator against the model, at 8 and at 6 lanes.
      - Random beats with jitter of up to 17 cycles, LTE from an unaligned
        start, back-to-back NR occasions, a second NR arm with a new ratio and
        repetition count
+   * - Spaced
+     - Three NR occasions of one arm, 700 beats apart at a ratio of
+       1 + 2^-14, so that each align comes after the grid has passed the
+       previous occasion's length
    * - Aligned
      - Exact 36-cycle beats, and the look-ahead against the model
    * - Full scale

@@ -47,12 +47,13 @@ LTE capture
 -----------
 
 The store takes the samples of an LTE occasion after ``capture_start`` (bit 0
-of the scheduler's ``capture_start``). It takes every sample with ``fe_tech``
-LTE and ``fe_index`` from 0 to 1,023 and ignores all others. Samples 0 to 2
-of a word are kept in a register for their stream (eight streams of three
-points). Sample 3 completes the word, which is written to the stream's bank
-in the next cycle. The store never reads during capture, and it takes one
-sample in every cycle at any rate.
+of the scheduler's ``capture_start``). Capture begins with the first LTE
+sample of index 0 after it, and from then on the store takes every sample
+with ``fe_tech`` LTE and ``fe_index`` from 0 to 1,023 and ignores all others.
+Samples 0 to 2 of a word are kept in a register for their stream (eight
+streams of three points). Sample 3 completes the word, which is written to
+the stream's bank in the next cycle. The store never reads during capture,
+and it takes one sample in every cycle at any rate.
 
 ``capture_done`` (bit 0) is high for one cycle, the cycle in which the last
 word of the occasion is written, that is the eighth word 255. The macro
@@ -60,13 +61,23 @@ completes that write at the end of the cycle, so a pass that the scheduler
 starts after it reads the new data. Capture then stops until the next
 ``capture_start``.
 
+The samples before index 0 are ignored even when their index is in range.
+The scheduler raises ``capture_start`` at the align beat, but the
+interpolator can still be sending the end of an earlier grid at that time,
+for example an NR occasion that overran and whose own align had waited for
+the occasion before it. Taken into the new occasion, those samples would fill
+words with old data and could raise ``capture_done`` early. The accumulator
+keeps the same rule.
+
 NR capture and accumulation
 ---------------------------
 
 The accumulator takes the samples of an NR occasion after ``capture_start``
-(bit 1), with R given by ``capture_repetitions``. It takes every sample with
-``fe_tech`` NR and ``fe_index`` from 0 to 256 R - 1. Index i belongs to
-repetition i / 256 and is time sample t = i mod 256.
+(bit 1), with R given by ``capture_repetitions``. Capture begins with the
+first NR sample of index 0 after ``capture_start``, and from then on the
+accumulator takes every sample with ``fe_tech`` NR and ``fe_index`` from 0 to
+256 R - 1. Index i belongs to repetition i / 256 and is time sample t = i mod
+256.
 
 Each sample is a read-add-write of its word through the accumulator's own
 read tap. A queue of eight samples feeds a four-cycle sequence that handles
@@ -505,7 +516,10 @@ The unit tests in ``tests/unit/memory`` drive both units together with
 samples and expected sums that the model writes, and with a stand-in for
 the transform that emits the bit-reversed positions of each forward pass
 N + 21 to N + 24 cycles after its input. Every point of every pass is
-checked for its data, index, flags and three-cycle latency. The runs are:
+checked for its data, index, flags and three-cycle latency. Every capture
+except the one in ``both_captures`` starts with the last two samples of an
+earlier grid, whose indexes are in range and which must not be taken. The
+runs are:
 
 .. list-table::
    :header-rows: 1

@@ -125,9 +125,10 @@ Capture
      - Meaning
    * - ``capture_start[t]``
      - 2
-     - From the scheduler, with ``align[t]``, when t's memory is free. The
-       store captures indexes 0 to 1,023 of LTE, the accumulator indexes 0
-       to 256 R - 1 of NR
+     - From the scheduler, with ``align[t]``, when t's memory is free.
+       Capture begins with the first sample of index 0 after it, so the tail
+       of an earlier grid is never taken. The store then captures indexes 0
+       to 1,023 of LTE, the accumulator indexes 0 to 256 R - 1 of NR
    * - ``capture_repetitions``
      - 4
      - R of the NR occasion, valid with ``capture_start[1]``

@@ -17,7 +17,7 @@ Running the bench
 Build the bench with Verilator and run one case at a time from the
 repository root::
 
-   verilator --binary --timing --top-module prach_tb -o prach_tb \
+   verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD --top-module prach_tb -o prach_tb \
        rtl/prach_pkg.sv rtl/*.sv macros/*.v tb/prach_tb.sv
    obj_dir/prach_tb +test=workload +period_ns=0.904224
 

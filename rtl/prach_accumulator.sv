@@ -53,6 +53,8 @@ module prach_accumulator
   endfunction
 
   // Occasion state
+  logic       capture_armed;
+  logic       capture_begin;
   logic       capture_active;
   logic [3:0] last_repetition;
   logic [2:0] shift;
@@ -75,7 +77,12 @@ module prach_accumulator
   entry_t     sample_entry;
   entry_t     head;
 
-  assign sample_take = fe_valid & (fe_tech == TECH_NR) & capture_active & (fe_index[11:8] <= last_repetition);
+  // Begin with the first sample of index 0 after capture_start. Samples
+  // before it belong to an earlier grid that the interpolator may still be
+  // finishing, such as an occasion that overran, and their indexes can be
+  // in range.
+  assign capture_begin = fe_valid & (fe_tech == TECH_NR) & capture_armed & (fe_index == 12'd0);
+  assign sample_take = fe_valid & (fe_tech == TECH_NR) & (capture_active | capture_begin) & (fe_index[11:8] <= last_repetition);
   assign sample_entry.data = fe_data;
   assign sample_entry.stream = fe_stream;
   assign sample_entry.point = fe_index[7:0];
@@ -111,6 +118,7 @@ module prach_accumulator
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      capture_armed <= 1'b0;
       capture_active <= 1'b0;
       last_count <= 3'd0;
       capture_done <= 1'b0;
@@ -123,9 +131,14 @@ module prach_accumulator
       queue_write_pointer <= queue_write_pointer + {3'd0, sample_take};
       queue_read_pointer <= queue_read_pointer + {3'd0, pop};
       if (capture_start) begin
-        capture_active <= 1'b1;
+        capture_armed <= 1'b1;
+        capture_active <= 1'b0;
         last_count <= 3'd0;
       end else begin
+        if (capture_begin) begin
+          capture_armed <= 1'b0;
+          capture_active <= 1'b1;
+        end
         if (final_write)
           capture_active <= 1'b0;
         if (stage[3] & work_last)

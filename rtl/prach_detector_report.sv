@@ -58,8 +58,9 @@ module prach_detector_report
   logic        pop;
   logic        abort_pending;
   logic [2:0]  in_flight;
+  logic        port_valid;
 
-  assign load = !report_tvalid || report_tready;
+  assign load = !port_valid || report_tready;
   assign pop = load && !abort_pending && count != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -100,12 +101,16 @@ module prach_detector_report
   always_ff @(posedge clk) begin
     if (reset) begin
       abort_pending <= 1'b1;
-      report_tvalid <= 1'b0;
+      port_valid <= 1'b0;
     end else if (load) begin
       abort_pending <= 1'b0;
-      report_tvalid <= abort_pending || count != 3'd0;
+      port_valid <= abort_pending || count != 3'd0;
     end
   end
+
+  // Gate the valid with the synchronized reset, which clears the register
+  // only one edge later, so that no beat is offered in the first reset cycle
+  assign report_tvalid = port_valid && !reset;
 
   // Load only a real beat, so that report_tlast is never unknown after reset
   always_ff @(posedge clk) begin

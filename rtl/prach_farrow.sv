@@ -183,7 +183,7 @@ module prach_farrow
           fraction[t] <= pending_fraction[t];
           index[t] <= '0;
         end else if (start & (pick == 1'(t))) begin
-          finished[t] <= last[t];
+          finished[t] <= finished[t] | last[t];
           need[t] <= need[t] + advanced[t][32:30] - 3'(arrival[t]);
           fraction[t] <= advanced[t][FRACTION-1:0];
           index[t] <= index[t] + 12'd1;

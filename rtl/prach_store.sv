@@ -54,6 +54,8 @@ module prach_store
   localparam int BANKS = 10;
 
   // LTE capture
+  logic                   capture_armed;
+  logic                   capture_begin;
   logic                   capture_active;
   logic [2:0]             capture_last_count;
   logic [7:0][2:0][31:0]  capture_gather;
@@ -66,7 +68,11 @@ module prach_store
   logic [7:0]             capture_address_q;
   logic [127:0]           capture_data_q;
 
-  assign capture_take = fe_valid & (fe_tech == TECH_LTE) & capture_active & (fe_index[11:10] == 2'd0);
+  // Begin with the first sample of index 0 after capture_start. Samples
+  // before it belong to an earlier grid that the interpolator may still be
+  // finishing, and their indexes can be in range.
+  assign capture_begin = fe_valid & (fe_tech == TECH_LTE) & capture_armed & (fe_index == 12'd0);
+  assign capture_take = fe_valid & (fe_tech == TECH_LTE) & (capture_active | capture_begin) & (fe_index[11:10] == 2'd0);
   assign capture_write = capture_take & (&fe_index[1:0]);
   assign capture_last_word = capture_write & (&fe_index[9:2]);
   assign capture_final = capture_last_word & (&capture_last_count);
@@ -83,6 +89,7 @@ module prach_store
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      capture_armed <= 1'b0;
       capture_active <= 1'b0;
       capture_last_count <= 3'd0;
       capture_write_q <= 1'b0;
@@ -91,9 +98,14 @@ module prach_store
       capture_write_q <= capture_write;
       capture_done <= capture_final;
       if (capture_start) begin
-        capture_active <= 1'b1;
+        capture_armed <= 1'b1;
+        capture_active <= 1'b0;
         capture_last_count <= 3'd0;
       end else begin
+        if (capture_begin) begin
+          capture_armed <= 1'b0;
+          capture_active <= 1'b1;
+        end
         if (capture_final)
           capture_active <= 1'b0;
         if (capture_last_word)

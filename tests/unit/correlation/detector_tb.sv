@@ -120,6 +120,14 @@ module detector_tb;
     end
   end
 
+  // Check the port in reset
+  always @(posedge clk) begin
+    if (reset && report_tvalid === 1'b1 && cycle > 2) begin
+      $display("FAIL cycle %0d: report_tvalid high in reset", cycle);
+      errors++;
+    end
+  end
+
   // Hold at most two roots
   always @(posedge clk) begin
     if (!reset) begin
@@ -215,6 +223,43 @@ module detector_tb;
       $display("FAIL: %0d scan_done pulses, %0d expected", done_pulses, roots);
       errors++;
     end
+
+    // Run root 0 again with report_tready low, reset while its first beat
+    // waits, and expect the abort beat first after the reset
+    stall_percent = 100;
+    root_info_valid = 1'b1;
+    root_info = infos[0];
+    @(posedge clk);
+    while (!root_info_ready) @(posedge clk);
+    @(negedge clk);
+    root_info_valid = 1'b0;
+    for (int stream = 0; stream < 8; stream++) begin
+      pass_tag_t tag;
+      tag = '0;
+      tag.inverse = 1'b1;
+      tag.slot = 1'(roots);
+      tag.stream = 3'(stream);
+      tag.first_stream = stream == 0;
+      tag.last_stream = stream == 7;
+      drive_pass(stream * points, points, tag, 0);
+    end
+    for (int wait_cycles = 0; wait_cycles < 20000 && report_tvalid !== 1'b1; wait_cycles++) @(negedge clk);
+    if (report_tvalid !== 1'b1) begin
+      $display("FAIL: no beat waiting before the reset");
+      errors++;
+    end
+    $display("detector_tb: reset with a beat waiting, cycle %0d", cycle);
+    reset = 1'b1;
+    seen_abort = 1'b0;
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
+    stall_percent = 0;
+    for (int wait_cycles = 0; wait_cycles < 100 && !seen_abort; wait_cycles++) @(negedge clk);
+    if (!seen_abort) begin
+      $display("FAIL: no abort beat after the reset");
+      errors++;
+    end
+
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL (%0d errors)", errors);
     $finish;

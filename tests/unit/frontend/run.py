@@ -250,6 +250,15 @@ def rtl_cases(lanes):
     plan[1][1] = (plan[1][1][0], {"nco_step": plan[1][0][1]["nco_step"], "ratio": ONE - 811}, True, plan[1][1][3])
     measured = run_case("random lanes=%d" % lanes, lanes, beats, plan, jitter=True, seed=lanes) or {}
 
+    # NR occasions of one arm with gaps between them, so that each align comes
+    # after the grid has run past the previous occasion's length
+    count = 8 * 256 * 3 + 2 * 700 + 600
+    beats = rng.integers(-32768, 32768, (count, 8, 2))
+    spaced = [(5 + 300 + k * (2048 + 700), 256) for k in range(3)]
+    plan = {0: [(0, nco_config(1.5e6), False, [(48, 256)])],
+            1: [(5, nco_config(-2.5e6, ONE + 0x10000), False, spaced)]}
+    run_case("spaced lanes=%d" % lanes, lanes, beats, plan, jitter=True, seed=lanes + 400)
+
     # Exact 36-cycle beats, aligned starts: the look-ahead against the model
     count = 24 * 1024 + 300
     beats = rng.integers(-32768, 32768, (count, 8, 2))

@@ -72,6 +72,16 @@ def point_of(samples, index, stream):
     return memory.pack_point(samples[index, stream, 0], samples[index, stream, 1])
 
 
+def tail_feed(feed, tech, points, gap):
+    """Last two samples of an occasion that the interpolator is still finishing
+    when the next capture starts. Their indexes are in range, and the capture
+    must ignore them because they come before index 0."""
+    for index in range(points - 2, points):
+        for stream in range(8):
+            feed.sample(tech, stream, index, 0xBAD0BAD0)
+        feed.idle(gap)
+
+
 def lte_feed(feed, rng, samples, lte_slot=None):
     """LTE occasion with random stream order and gaps of 0 to 3 cycles."""
     feed.start(lte=True)
@@ -79,6 +89,9 @@ def lte_feed(feed, rng, samples, lte_slot=None):
 
     # send a stray NR sample, which no capture takes
     feed.sample(1, 3, 5, 0x12345678)
+
+    # send the tail of an earlier grid, in range but before index 0
+    tail_feed(feed, 0, memory.LTE_POINTS, 0)
     for index in range(memory.LTE_POINTS + 2):
         for stream in rng.permutation(8):
             point = point_of(samples, index, stream) if index < memory.LTE_POINTS else 0xDEADBEEF
@@ -90,6 +103,7 @@ def nr_feed(feed, rng, samples, repetitions):
     """NR occasion at the highest rate, eight samples in every 32 cycles."""
     feed.start(nr=True, repetitions=repetitions)
     feed.idle(3)
+    tail_feed(feed, 1, memory.NR_POINTS * repetitions, NR_BURST_CYCLES - 8)
     for index in range(memory.NR_POINTS * repetitions + 1):
         for stream in rng.permutation(8):
             if index < memory.NR_POINTS * repetitions:

@@ -112,6 +112,7 @@ module memory_tb;
   int    passes_done;
   int    done_count [2];
   int    fed [2];
+  bit    counting [2];
   int    repetitions;
 
   function automatic int bit_reverse(input int value, input int bits);
@@ -188,17 +189,23 @@ module memory_tb;
     end
   end
 
-  // Count the samples of each occasion and check them at capture_done
+  // Count the samples of each occasion from its index 0 and check them at
+  // capture_done
   always @(posedge clk) begin
-    if (capture_start[0])
+    if (capture_start[0]) begin
       fed[0] = 0;
+      counting[0] = 1'b0;
+    end
     if (capture_start[1]) begin
       fed[1] = 0;
+      counting[1] = 1'b0;
       repetitions = int'(capture_repetitions);
     end
-    if (fe_valid && !fe_tech && fe_index < 1024)
+    if (fe_valid && fe_index == 0)
+      counting[fe_tech] = 1'b1;
+    if (fe_valid && !fe_tech && counting[0] && fe_index < 1024)
       fed[0]++;
-    if (fe_valid && fe_tech && fe_index < 256 * repetitions)
+    if (fe_valid && fe_tech && counting[1] && fe_index < 256 * repetitions)
       fed[1]++;
     for (int tech = 0; tech < 2; tech++) begin
       if (!reset && capture_done[tech]) begin

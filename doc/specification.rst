@@ -1,0 +1,302 @@
+PRACH detector specification
+============================
+
+The ``prach`` block detects random-access preambles for one 8T8R sector of
+a 20 MHz FDD carrier that LTE and NR share. It takes the sector's eight
+antenna streams at 30.72 Msps, moves the LTE and the NR PRACH allocations to
+DC, decimates and resamples them, transforms each captured occasion, and
+correlates it against up to 16 LTE or 8 NR Zadoff-Chu roots. For each root
+it sends a report packet that names each detected preamble with its timing
+advance and power. The baseband SoC carries six copies of the block, one for
+each sector-carrier.
+
+The block is flat, on ASAP7, with one datapath clock ``clk`` at
+1,105.92 MHz, which is 36 times the sample rate, and a register clock
+``reg_clk`` at 100 MHz. It holds 14 SRAM macros and about 50,000 standard
+cells.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   microarchitecture
+   frontend
+   memory
+   transform
+   correlation
+   control
+   verification
+   integration
+   design_review
+
+Data flow
+---------
+
+A sample beat of all eight streams arrives once every 36 cycles. Every unit
+of the front end is time-shared to that rate, and the transform engine runs
+at one point a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Unit
+     - Function
+     - Chapter
+   * - ``prach_ingress``
+     - Sample stream register and strobe marks
+     - :doc:`frontend`
+   * - ``prach_mixer``
+     - Two oscillators and one complex multiplier for 16 channels
+     - :doc:`frontend`
+   * - ``prach_decimator``
+     - Decimation by 8 for both allocations, then by 3 for LTE, over
+       ``DECIM_MULTIPLIERS`` multiply-accumulate lanes
+     - :doc:`frontend`
+   * - ``prach_farrow``
+     - Cubic interpolator that aligns the output grid to the occasion start
+     - :doc:`frontend`
+   * - ``prach_store``
+     - LTE capture into eight banks, and the read select of all ten banks
+     - :doc:`memory`
+   * - ``prach_accumulator``
+     - NR repetition sum into two banks
+     - :doc:`memory`
+   * - ``prach_transform``
+     - 1,024 and 256-point FFT and IFFT, one point a cycle
+     - :doc:`transform`
+   * - ``prach_zc``
+     - Root spectra by recurrence and the conjugate multiply
+     - :doc:`correlation`
+   * - ``prach_detector``
+     - Power profile, window scan, detection and report packets
+     - :doc:`correlation`
+   * - ``prach_scheduler``
+     - Occasion timing, configuration copies, job queue and engine sequencing
+     - :doc:`control`
+   * - ``prach_regs``
+     - Register file on ``reg_clk`` and the crossings to ``clk``
+     - :doc:`control`
+
+An LTE occasion is 1,024 samples a stream at 1.28 Msps, captured into the
+store. An NR short-format occasion is 256 samples a stream at 3.84 Msps,
+with its repetitions summed into the accumulator. The engine transforms each
+stream of a captured occasion and writes the spectrum back in place. It then
+reads the spectra once for each root, multiplies them by the conjugate root
+spectrum, and inverse-transforms the product. The detector adds the power of
+the eight streams into one of two profile slots, and scans each root's slot
+while the next root accumulates into the other.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Area each (um2)
+   * - Occasion store
+     - fakeram_256x128
+     - 8
+     - 1,404.5
+   * - NR accumulator
+     - fakeram_256x128
+     - 2
+     - 1,404.5
+   * - Profile
+     - fakeram_256x128
+     - 1
+     - 1,404.5
+   * - Delay line, 512 points
+     - fakeram_256x64
+     - 1
+     - 702.2
+   * - Delay line, 256 points
+     - fakeram7_128x64
+     - 1
+     - 361.2
+   * - Delay line, 128 points
+     - fakeregfile_64x64
+     - 1
+     - 234.1
+
+The 14 macros take 16,746.8 um2. The memory release used here withdraws the
+256x256 instance, so the store is eight 256x128 banks, one a stream, and the
+accumulator is two. The set-up script of the flow removes every 256x256 view
+from its copy of the platform, and a check of the netlist and the GDS fails
+if one appears. :doc:`memory` compares the new banking with the old plan.
+
+A store read takes exactly three cycles: the address register, the macro
+read, and the data register, which follows the bank select over ten banks
+and the lane select. This latency and the two report bounds are unchanged by
+the new banking.
+
+Latency budget
+--------------
+
+Latency is counted at the ports, from the occasion's last sample beat to the
+report beat with TLAST of the last root's packet (:doc:`interface`). The
+engine reads one point a cycle, so the transform rows are exact counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - LTE, 16 roots (cycles)
+     - NR, 8 roots (cycles)
+   * - Front-end look-ahead, at most
+     - 4,000
+     - 2,000
+   * - Front-end pipeline
+     - 100
+     - 100
+   * - Forward transform of 8 streams (8 N)
+     - 8,192
+     - 2,048
+   * - Inverse transforms of every root and stream (8 R N)
+     - 131,072
+     - 16,384
+   * - Engine pipeline drain
+     - 1,100
+     - 300
+   * - Last scan, merge and report
+     - 600
+     - 300
+   * - Total
+     - 145,064
+     - 21,132
+   * - Bound
+     - 150,000
+     - 25,000
+
+The LTE margin is 4,936 cycles, or 3.3%. Any gap between engine passes
+counts against it: the 136 passes of an LTE job must follow one another with
+no idle cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup and hold uncertainty
+   * - ``clk``
+     - 1,105.92 MHz
+     - 904.22 ps
+     - 27 ps and 8 ps
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 10 ns
+     - 300 ps and 10 ps
+
+In scan shift both clocks run at 100 MHz from their ports. Each domain has
+its own reset, synchronized on both edges by ``prach_reset_sync``, and the
+registers behind it use synchronous reset. The configuration crosses from
+``reg_clk`` to ``clk`` by a four-phase handshake with two-flop
+synchronizers and a data bus held stable from request to acknowledge, and
+the status crosses back the same way. Each crossing's delay is bounded by one
+``clk`` period in the constraints. :doc:`control` gives the resets' effects
+and minimum lengths.
+
+Timing budget
+-------------
+
+Long arithmetic is pipelined in the RTL so that placed timing at the slow
+corner, with scan, clock gates, 5% OCV and the uncertainty, is within 5% of
+the period before routing starts. The tightest fixed path is the store read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 904.2
+   * - Setup uncertainty
+     - 27
+   * - OCV derate on a full path, 5%
+     - about 40
+   * - Macro clock-to-output with 10% derate for a typical-only view
+     - 240
+   * - Data register setup and clock skew
+     - about 70
+   * - Left for wires, bank select and lane select
+     - about 530
+
+The Farrow phase accumulate and its input-advance decision form one
+single-cycle loop. SLVT cells are at most 25% of the cells, and flip-flops
+and clock buffers are LVT.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1, long edge south, sized for 53%
+utilization of cells, taps and macros. With 16,747 um2 of macros and about
+10,000 um2 of standard cells, the core is about 50,500 um2, which gives
+about 284 um by 178 um. The outline is fixed at RTL freeze from the frozen
+design's placed area.
+
+.. code-block:: text
+
+   north
+   +------------------------------------------------------------------+
+   | A0 A1 | S0 S1 | S2 S3 | S4 S5 | S6 S7 |  P  |                     |
+   |   (pairs face each other across their pin channels)         D512 |
+   |          store read select          transform engine    ZC  D256 |
+   | regs, CDC     mixer   decimator   Farrow          detector  D128 |
+   +------------------------------------------------------------------+
+     west pins             south: samples, strobes            reports
+
+The ten store and accumulator banks stand in one row along the north edge.
+A 256x128 macro has its pins on one vertical edge, read data at the south end
+and the clock at the north end, so the banks stand in facing pairs, one of
+each pair mirrored (MY), sharing a pin channel. The row holds 184 um of
+macros in about 285 um, which leaves about 15 um for each channel, with room
+for the hold buffers of the macro inputs. The read select sits below the
+middle of the row. The profile is at the east end of the row beside the
+detector, and the three delay-line macros stand in a column at the east edge
+beside the transform engine. The front end sits above the sample pins, the
+detector above the report pins, and the register file at the west edge
+beside its pins. Signals route on M1 to M7.
+
+The south edge holds 327 pins in the stream fabric's order, given in
+:doc:`interface`. The west edge holds the register port, clocks, resets and
+scan ports.
+
+Power and clock tree
+--------------------
+
+The standard-cell rails are on M1 and M2 and the mesh is on M8 (horizontal)
+and M9 (vertical), joined to the rails and the macro pins by via stacks, with
+no strap on M3 to M7. The static drop is at most 3% of the 0.63 V supply
+(18.9 mV) on each rail, at the workload's power with 3.0 mW for each
+256x128 macro, 2.0 mW for the 256x64 and 1.5 mW for each of the other two.
+
+The macros' clock pins are sinks of the register tree, each driven by a
+buffer in its pin channel beside the pin and balanced against the registers
+that capture its read data. Registers at the ports stay near the mean clock
+arrival.
+
+Test
+----
+
+Every flip-flop except the synchronizers is a scan flip-flop on one of 12
+chains. No chain mixes clock domains, so no lockup latch is needed, and no
+chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG cells
+with their test enable on ``scan_en``. The scan ports are in the RTL with
+their outputs tied low, and the chains are stitched by location after the
+first global placement.
+
+Size
+----
+
+The parameter ``DECIM_MULTIPLIERS`` (default 8, accepted 6 to 12) sets the
+number of multiply-accumulate lanes of the decimator, and with it the filter
+lengths, at the same throughput. It is set after the first synthesis to
+bring the cell count nearest 50,000, and the reference model takes the same
+value.
