@@ -10,7 +10,7 @@ include tools/flow.mk
 BUILD := build/flow
 PLATFORM_DIR := $(abspath build/platform/asap7)
 export PLATFORM_DIR
-DECIM_MULTIPLIERS ?= 8
+DECIM_MULTIPLIERS ?= 6
 RTL_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/prach/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/prach/base

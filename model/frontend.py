@@ -162,7 +162,7 @@ def interpolate(window, mu):
     return saturate((s + (1 << scale)) >> (scale + 1))
 
 
-def frontend(beats, tech, config, align_beats, count, decim_multipliers=8):
+def frontend(beats, tech, config, align_beats, count, decim_multipliers=6):
     """fe_data of each occasion as (occasions, count, 8, 2), I in [..., 0]."""
     tech = technology(tech)
     beats = np.asarray(beats, dtype=np.int64)
@@ -183,7 +183,7 @@ def frontend(beats, tech, config, align_beats, count, decim_multipliers=8):
     return result
 
 
-def group_delay(tech, decim_multipliers=8):
+def group_delay(tech, decim_multipliers=6):
     """Delay g of the filters, in interpolator input samples (the output rate at ratio 1)."""
     tech = technology(tech)
     first = (len(tables.STAGE1[decim_multipliers]) - 1) / 2 / BEATS_PER_SAMPLE[tech]

@@ -114,7 +114,7 @@ def _packets(tech, time_samples, config, header, occasion):
     return packets
 
 
-def lte_job(beats, config, header, decim_multipliers=8):
+def lte_job(beats, config, header, decim_multipliers=6):
     """Report packets of the LTE occasion of one subframe.
 
     beats starts at beat 0 of the subframe and must reach past the
@@ -129,7 +129,7 @@ def lte_job(beats, config, header, decim_multipliers=8):
     return _packets(LTE, samples, config, header, 0)
 
 
-def nr_job(beats, config, header, occasion, decim_multipliers=8):
+def nr_job(beats, config, header, occasion, decim_multipliers=6):
     """Report packets of NR occasion k = occasion of one slot.
 
     beats starts at beat 0 of the slot. The occasion starts at beat
@@ -374,7 +374,7 @@ def _engine(jobs, slow):
     return results
 
 
-def timeline(scenario, decim_multipliers=8, margin=64):
+def timeline(scenario, decim_multipliers=6, margin=64):
     """Occasions of a scenario: captured or overrun, with the header of each root.
 
     scenario is a dict with these keys, all times in clk cycles:

@@ -3,7 +3,7 @@
 module prach
   import prach_pkg::*;
 #(
-  parameter int DECIM_MULTIPLIERS = 8
+  parameter int DECIM_MULTIPLIERS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
