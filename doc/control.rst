@@ -318,3 +318,45 @@ The scheduler counts accepted passes and ``pass_read_done`` pulses, and
 releases a technology when the done count reaches the count it recorded at
 the job's last pass. ENGINE_BUSY is set while either technology has a job
 between capture end and release. REPORTS counts ``scan_done``.
+
+Clock gates
+-----------
+
+The configuration sets and copies and the status word are clocked only in
+the cycles that can load them. The clock gates take ``scan_en`` as their test enable, and both units have a
+``scan_en`` input for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 38 30
+
+   * - Gate
+     - Clock
+     - Registers behind it
+     - Open
+   * - Settings
+     - ``reg_clk``
+     - Shadow set and committed set
+     - In reset and in every ``reg_ack`` cycle
+   * - Configuration
+     - ``clk``
+     - The configuration ``cfg``
+     - When a commit or a replay is taken
+   * - Status
+     - ``clk``
+     - The status word that crosses to ``reg_clk``
+     - When the word is sampled
+   * - Copy
+     - ``clk``
+     - The LTE and NR copies taken at arm
+     - With a beat that carries a subframe or slot mark
+   * - Job
+     - ``clk``
+     - The job copies, root lists and root counts
+     - In the cycle after a capture start of either technology
+
+A write and a commit are applied only at the edge that ends a ``reg_ack``
+cycle, and the shadow and committed sets have reset values, so the settings
+gate is also open in reset. An arm comes only with a subframe or slot beat.
+The data registers of both crossings keep no reset value, and a gate does
+not change when they load.

@@ -318,6 +318,50 @@ The detector holds two roots: ``root_info_ready`` is low while one root is
 being scanned and the next is accumulating, and a root's information must
 arrive before its first inverse pass.
 
+Clock gates
+-----------
+
+The ``prach_zc`` pipeline, stages 1 to 7 with the octant table, is behind
+one gate. A flag on the free clock is set exactly when a valid point is in
+one of the stages, and the gate is open in reset, with ``read_valid`` and
+while the flag is set. The data registers load only with a point, and
+``transform_in_valid`` falls in the cycle after the last point because the
+flag covers that cycle. Root preparation stays on the free clock.
+
+The detector has two gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Gate
+     - Registers behind it
+     - Open
+   * - Accumulate
+     - The power pipeline, its group registers and the read-add-write
+       registers of the profile (stage registers, adders, write word)
+     - In reset, with ``transform_out_valid`` and for 31 cycles after it
+   * - Scan
+     - The window walk, the word queue, the four lanes, the merge
+       registers, the noise and detection pipeline, and the report queue
+       entries with the held beat
+     - In reset, and while the scan is out of IDLE or leaves it in this
+       cycle
+
+An inverse output point reaches the profile write within 15 cycles of
+leaving the transform. That bound is the power pipeline (4 cycles), the wait
+for phase 0 of the profile rhythm (at most 4), the read and add (4) and the
+wait for phase 2 (2). The accumulate gate is open for 31. The group valid,
+the profile phase, the read and write flags and the read data register stay
+on the free clock, because scan reads use them at any time.
+
+Every register behind the scan gate changes only between the scan leaving
+IDLE and its return. The lanes take words only in RUN, which ends only with
+every lane's output taken, and FINISH waits for the noise pipeline to
+empty, so the last detection and the closing beat enter the report queue
+before IDLE. The root queue, the slot flags, the state and the report port
+stay on the free clock.
+
 Ports
 -----
 
@@ -332,6 +376,10 @@ Ports
      - in
      - 1, 1
      - Clock and synchronous reset
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable, which opens the clock gates
    * - ``read_valid``, ``read_first``, ``read_last``, ``read_index``,
        ``read_size``, ``read_tag``, ``read_data``
      - in
@@ -359,6 +407,10 @@ Ports
      - in
      - 1, 1
      - Clock and synchronous reset
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable, which opens the clock gates
    * - ``transform_out_valid``, ``transform_out_first``,
        ``transform_out_size``, ``transform_out_tag``,
        ``transform_out_index``, ``transform_out_data``

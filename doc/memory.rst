@@ -304,10 +304,45 @@ address register and write data. The engine reaches the accumulator banks
 through the accumulator's engine port, which takes a bank whenever it is
 enabled.
 
+Clock gates
+-----------
+
+Three gates stop the data registers of capture, accumulation and write-back
+between samples. Their enables come from the front-end and transform output
+registers and from the accumulator's own queue pointers and stage flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Gate
+     - Registers behind it
+     - Open
+   * - Store capture
+     - The LTE gather registers of the eight streams, the capture word, its
+       stream and its address
+     - With ``fe_valid`` and ``fe_tech`` LTE
+   * - Store write-back
+     - The write-back gather registers, the write-back word, its source,
+       stream and address
+     - With ``transform_out_valid`` in a forward pass
+   * - Accumulator work
+     - The sample queue, the read-add-write registers and the capture
+       address
+     - With ``fe_valid`` and ``fe_tech`` NR, while the queue holds a sample,
+       and while a sample is in stages 1 to 3
+
+The front end gives an LTE sample once every 108 cycles and an NR sample
+once every 36, and forward-pass points come only in the FFT phase of a job.
+These registers are therefore clocked in a small fraction of cycles. None of them has a
+reset value, and the capture and queue control, the read path and the
+waiting write-back flag stay on the free clock, as do the macros.
+
 Ports
 -----
 
-Both units use ``clk`` and the synchronous reset ``reset``. Reset clears
+Both units use ``clk``, the synchronous reset ``reset`` and the scan enable
+``scan_en``, which opens the clock gates. Reset clears
 capture, the pass in progress, the waiting write-back word and the sample
 queue. The memories keep their contents.
 

@@ -282,6 +282,68 @@ buffer in its pin channel beside the pin and balanced against the registers
 that capture its read data. Registers at the ports stay near the mean clock
 arrival.
 
+Clock gating
+------------
+
+Register groups that are idle for long stretches, or that load rarely, are
+behind coarse clock gates. Every gate is a ``prach_clock_gate`` (an ASAP7
+ICG cell) whose test enable is ``scan_en``, so in scan shift every gated
+register is clocked. The SRAM macros keep the free-running ``clk``. A gate's
+enable comes from flip-flops or a small function of them, so the gating
+check is a full-cycle path. Each enable is high in every cycle in which a
+register behind the gate must change, and in reset wherever a register
+behind the gate has a reset value. No gate changes a result or a cycle
+count at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Gate
+     - Registers behind it
+     - Enable
+   * - ``prach_transform`` engine
+     - Every register of the pipeline, flip-flop delay lines included
+     - Reset, an input point, or 1,100 cycles after the last one
+   * - ``prach_zc`` pipeline
+     - Stages 1 to 7 and the octant table
+     - Reset, ``read_valid``, or a valid point in any stage
+   * - ``prach_detector`` accumulate
+     - Power pipeline and the read-add-write registers of the profile
+     - Reset, ``transform_out_valid``, or 31 cycles after it
+   * - ``prach_detector`` scan
+     - Window walk, word queue, lanes, merge, noise and detection pipeline,
+       report queue entries
+     - Reset, or a scan that is starting or running
+   * - ``prach_store`` capture
+     - LTE gather, word and address registers
+     - An LTE sample from the front end
+   * - ``prach_store`` write-back
+     - Write-back gather, word and address registers
+     - A forward-pass output point
+   * - ``prach_accumulator`` work
+     - Sample queue and read-add-write registers
+     - An NR sample, a queued sample, or a sample in the sequence
+   * - ``prach_scheduler`` copy
+     - Configuration copies taken at arm
+     - A subframe or slot beat
+   * - ``prach_scheduler`` job
+     - Job copies
+     - The cycle after a capture start
+   * - ``prach_regs`` settings (``reg_clk``)
+     - Shadow and committed sets
+     - Reset, or an acknowledge cycle
+   * - ``prach_regs`` configuration
+     - ``clk``-side configuration
+     - A commit or replay being taken
+   * - ``prach_regs`` status
+     - ``clk``-side status word
+     - A status word being sampled
+
+The unit chapters give each gate's derivation. The control state of every
+unit, the front end, the store read path and the report port stay on the
+free clock.
+
 Test
 ----
 

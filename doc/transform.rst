@@ -21,8 +21,9 @@ and again at the output, which turns the forward transform into the inverse
 one, so the twiddles and the -j rotations never change with the direction.
 
 The ports are those of the Transform section of the Microarchitecture
-chapter, with ``clk`` and the synchronous active-high ``reset``. The
-direction of a frame is the ``inverse`` field of its tag.
+chapter, with ``clk``, the synchronous active-high ``reset`` and the scan
+enable ``scan_en``. The direction of a frame is the ``inverse`` field of its
+tag.
 
 Stages
 ------
@@ -375,6 +376,25 @@ input ports to the cycle in which ``transform_out_first`` is high.
 The last point of a frame leaves N - 1 cycles after its first, so the engine
 drains a 1,024-point frame 1,060 cycles after its last input point and a
 256-point frame 284 cycles after it.
+
+Clock gate
+----------
+
+Every register of the engine, the flip-flop delay lines included, is
+clocked through one gate. A counter on the free clock is loaded with 1,100
+at every input point and counts down to 0, and the gate is open in reset,
+in every cycle with ``transform_in_valid`` and while the counter is not 0.
+The last point of a 1,024-point frame leaves 1,060 cycles after it enters,
+so the gate closes only once the pipeline holds no frame. With the engine
+idle the pipeline then stops with whatever idle data it holds, and a new
+frame restarts every phase counter with its first point, as after any gap.
+
+The three delay-line macros stay on the free clock with their enables high.
+While the ring registers are stopped, a macro repeats the last access, which
+rewrites the same word or reads the same address. That data belongs to no
+frame. A stopped engine behaves as if the stopped cycles had not happened,
+and the 1,100 idle cycles that it runs before stopping meet the size
+switching rule above.
 
 Model and unit test
 -------------------

@@ -9,9 +9,11 @@ module ICGx1_ASAP7_75t_L (
 
   reg enable_latched;
 
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE)
     if (!CLK)
       enable_latched = ENA | SE;
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
 

@@ -28,9 +28,9 @@ module prach
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
 
-  // Scan is stitched in the layout, so these stay unconnected here
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  // Scan is stitched in the layout, so the chain inputs stay unconnected here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         test_mode,
@@ -79,6 +79,7 @@ module prach
     .reg_rdata     (reg_rdata),
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .cfg           (cfg),
     .frame_load    (frame_load),
     .timing_valid  (timing_valid),
@@ -138,6 +139,7 @@ module prach
   prach_scheduler u_scheduler (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .cfg                 (cfg),
     .frame_load          (frame_load),
     .beat_valid          (beat_valid),
@@ -275,6 +277,7 @@ module prach
   prach_store u_store (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
     .fe_valid               (fe_valid),
     .fe_tech                (fe_tech),
     .fe_stream              (fe_stream),
@@ -308,6 +311,7 @@ module prach
   prach_accumulator u_accumulator (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .fe_valid            (fe_valid),
     .fe_tech             (fe_tech),
     .fe_stream           (fe_stream),
@@ -333,6 +337,7 @@ module prach
   prach_zc u_zc (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .read_valid         (read_valid),
     .read_first         (read_first),
     .read_last          (read_last),
@@ -355,6 +360,7 @@ module prach
   prach_transform u_transform (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .transform_in_valid  (transform_in_valid),
     .transform_in_first  (transform_in_first),
     .transform_in_size   (transform_in_size),
@@ -372,6 +378,7 @@ module prach
   prach_detector u_detector (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .transform_out_valid (transform_out_valid),
     .transform_out_first (transform_out_first),
     .transform_out_size  (transform_out_size),

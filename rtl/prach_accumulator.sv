@@ -5,6 +5,7 @@ module prach_accumulator
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   // Front-end samples
   input  logic              fe_valid,
@@ -76,6 +77,7 @@ module prach_accumulator
   logic       sample_take;
   entry_t     sample_entry;
   entry_t     head;
+  logic [3:1] stage;
 
   // Begin with the first sample of index 0 after capture_start. Samples
   // before it belong to an earlier grid that the interpolator may still be
@@ -91,7 +93,21 @@ module prach_accumulator
   assign queue_empty = queue_write_pointer == queue_read_pointer;
   assign head = queue[queue_read_pointer[2:0]];
 
-  always_ff @(posedge clk) begin
+  // Clock the queue and the read-add-write registers only while an NR sample
+  // arrives or is in the queue or the sequence
+  logic work_enable;
+  logic work_clk;
+
+  assign work_enable = (fe_valid & (fe_tech == TECH_NR)) | ~queue_empty | (|stage);
+
+  prach_clock_gate u_work_gate (
+    .clk       (clk),
+    .enable    (work_enable),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (sample_take)
       queue[queue_write_pointer[2:0]] <= sample_entry;
   end
@@ -99,7 +115,6 @@ module prach_accumulator
   // Read-add-write sequence, one sample every four cycles: read in the pop
   // cycle, shift in stage 1, take the read tap in stage 2, add and write in
   // stage 3. The next read follows the write, so no sample sees a stale word.
-  logic [3:1]   stage;
   logic         pop;
   logic [31:0]  work_data;
   logic [1:0]   work_lane;
@@ -152,6 +167,9 @@ module prach_accumulator
       last_repetition <= repetitions_minus_one;
       shift <= shift_next;
     end
+  end
+
+  always_ff @(posedge work_clk) begin
     if (pop) begin
       work_data <= head.data;
       work_lane <= head.point[1:0];
@@ -171,9 +189,17 @@ module prach_accumulator
       old_point <= bank_read_data[work_bank][32 * work_lane +: 32] & {32{~work_first}};
     end
 
-    // Overwrite the lane in the read tap, which then goes to the bank
-    if (stage[3])
-      read_tap[32 * work_lane +: 32] <= new_point;
+    // Overwrite the lane in the read tap, which then goes to the bank. The
+    // slices are constant because a variable part-select write is netlisted
+    // as a read at a negative offset, which the simulator gets wrong.
+    if (stage[3]) begin
+      case (work_lane)
+        2'd0: read_tap[31:0] <= new_point;
+        2'd1: read_tap[63:32] <= new_point;
+        2'd2: read_tap[95:64] <= new_point;
+        2'd3: read_tap[127:96] <= new_point;
+      endcase
+    end
   end
 
   assign new_point[15:0] = add_component(old_point[15:0], scaled_i);
@@ -195,7 +221,7 @@ module prach_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (pop)
       capture_address <= {head.stream[1:0], head.point[7:2]};
   end

@@ -5,6 +5,7 @@ module prach_detector
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        transform_out_valid,
   input  logic        transform_out_first,
@@ -24,6 +25,48 @@ module prach_detector
   output logic        report_tlast
 );
 
+  // Gate the power and profile pipelines while the transform sends nothing.
+  // A point is written to the profile within 15 cycles of leaving the
+  // transform, and the gate stays open for 31.
+  localparam logic [4:0] ACCUMULATE_CYCLES = 5'd31;
+
+  logic [4:0] accumulate_hold;
+  logic       accumulate_enable;
+  logic       accumulate_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accumulate_hold <= '0;
+    end else if (transform_out_valid) begin
+      accumulate_hold <= ACCUMULATE_CYCLES;
+    end else if (accumulate_hold != '0) begin
+      accumulate_hold <= accumulate_hold - 5'd1;
+    end
+  end
+
+  assign accumulate_enable = reset | transform_out_valid | (accumulate_hold != '0);
+
+  prach_clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (accumulate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
+
+  // Gate the scan, detection and report data while no root is scanned
+  logic scan_active;
+  logic scan_enable;
+  logic scan_clk;
+
+  assign scan_enable = reset | scan_active;
+
+  prach_clock_gate u_scan_gate (
+    .clk       (clk),
+    .enable    (scan_enable),
+    .scan_en   (scan_en),
+    .gated_clk (scan_clk)
+  );
+
   // Power of inverse-transform outputs
   logic        group_valid;
   logic        group_take;
@@ -40,6 +83,7 @@ module prach_detector
 
   prach_detector_power u_power (
     .clk                   (clk),
+    .accumulate_clk        (accumulate_clk),
     .reset                 (reset),
     .transform_out_valid   (transform_out_valid),
     .transform_out_size    (transform_out_size),
@@ -68,6 +112,7 @@ module prach_detector
 
   prach_detector_profile u_profile (
     .clk             (clk),
+    .accumulate_clk  (accumulate_clk),
     .reset           (reset),
     .group_valid     (group_valid),
     .group_take      (group_take),
@@ -102,6 +147,7 @@ module prach_detector
 
   prach_detector_scan u_scan (
     .clk             (clk),
+    .scan_clk        (scan_clk),
     .reset           (reset),
     .root_info_valid (root_info_valid),
     .root_info_ready (root_info_ready),
@@ -125,7 +171,8 @@ module prach_detector
     .window_total    (window_total),
     .window_count    (window_count),
     .finish          (finish),
-    .root            (root)
+    .root            (root),
+    .active          (scan_active)
   );
 
   // Noise floor and detection
@@ -134,7 +181,7 @@ module prach_detector
   logic [63:0] result_beat;
 
   prach_detector_noise u_noise (
-    .clk             (clk),
+    .clk             (scan_clk),
     .reset           (reset),
     .root            (root),
     .window_valid    (window_valid),
@@ -152,6 +199,7 @@ module prach_detector
   // Reports
   prach_detector_report u_report (
     .clk             (clk),
+    .scan_clk        (scan_clk),
     .reset           (reset),
     .header_push     (header_push),
     .header_beat     (header_beat),

@@ -4,6 +4,7 @@ module prach_detector_power
   import prach_pkg::*;
 (
   input  logic        clk,
+  input  logic        accumulate_clk,
   input  logic        reset,
 
   input  logic        transform_out_valid,
@@ -29,7 +30,7 @@ module prach_detector_power
   logic [9:0]  index_0;
   logic [31:0] data_0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (reset) begin
       valid_0 <= 1'b0;
     end else begin
@@ -37,7 +38,7 @@ module prach_detector_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     size_0 <= transform_out_size;
     flags_0 <= transform_out_flags;
     index_0 <= transform_out_index;
@@ -57,7 +58,7 @@ module prach_detector_power
   assign data_i = data_0[15:0];
   assign data_q = data_0[31:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (reset) begin
       valid_1 <= 1'b0;
     end else begin
@@ -65,7 +66,7 @@ module prach_detector_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     size_1 <= size_0;
     flags_1 <= flags_0;
     index_1 <= index_0;
@@ -80,7 +81,7 @@ module prach_detector_power
   logic [9:0]  index_2;
   logic [31:0] total_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (reset) begin
       valid_2 <= 1'b0;
     end else begin
@@ -88,7 +89,7 @@ module prach_detector_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     size_2 <= size_1;
     flags_2 <= flags_1;
     index_2 <= index_1;
@@ -113,7 +114,7 @@ module prach_detector_power
   logic [4:0]  leading_3;
   logic [11:0] mantissa_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (reset) begin
       valid_3 <= 1'b0;
     end else begin
@@ -121,7 +122,7 @@ module prach_detector_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     size_3 <= size_2;
     flags_3 <= flags_2;
     index_3 <= index_2;
@@ -152,12 +153,20 @@ module prach_detector_power
                                    : {index_3[2], index_3[3], index_3[4], index_3[5], index_3[6], index_3[7], index_3[8], index_3[9]};
   assign pass_end = size_3 == SIZE_256 ? index_3[7:0] == 8'hFF : index_3 == 10'h3FF;
 
-  always_ff @(posedge clk) begin
-    if (valid_3 && lane != 2'd3) begin
-      gathered[16 * lane +: 16] <= code;
+  always_ff @(posedge accumulate_clk) begin
+    // Write constant slices. A variable part-select write is netlisted as a
+    // read at a negative offset, which the simulator gets wrong.
+    if (valid_3) begin
+      case (lane)
+        2'd0: gathered[15:0] <= code;
+        2'd1: gathered[31:16] <= code;
+        2'd2: gathered[47:32] <= code;
+        default: ;
+      endcase
     end
   end
 
+  // The profile takes the group in any later cycle, so the valid stays on the free clock
   always_ff @(posedge clk) begin
     if (reset) begin
       group_valid <= 1'b0;
@@ -168,7 +177,7 @@ module prach_detector_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (valid_3 && lane == 2'd3) begin
       group_word <= word;
       group_power <= {code, gathered};

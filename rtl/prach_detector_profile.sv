@@ -2,6 +2,7 @@
 
 module prach_detector_profile (
   input  logic        clk,
+  input  logic        accumulate_clk,
   input  logic        reset,
 
   input  logic        group_valid,
@@ -85,7 +86,7 @@ module prach_detector_profile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (raw_read) begin
       word_1 <= group_word;
       power_1 <= group_power;
@@ -108,7 +109,7 @@ module prach_detector_profile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     word_2 <= word_1;
     power_2 <= power_1;
     slot_2 <= slot_1;
@@ -136,7 +137,7 @@ module prach_detector_profile (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_add
     prach_detector_add u_add (
-      .clk    (clk),
+      .clk    (accumulate_clk),
       .augend (own_half[16 * lane +: 16]),
       .addend (power_2[16 * lane +: 16]),
       .sum    (sum_4[16 * lane +: 16])
@@ -153,7 +154,7 @@ module prach_detector_profile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     other_half_3 <= slot_2 ? read_word[63:0] : read_word[127:64];
     other_half_4 <= other_half_3;
     word_3 <= word_2;
@@ -178,7 +179,7 @@ module prach_detector_profile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (raw_4) begin
       memory_write_data <= slot_4 ? {sum_4, other_half_4} : {other_half_4, sum_4};
       write_word <= word_4;
@@ -196,7 +197,7 @@ module prach_detector_profile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     complete_slot <= write_slot;
   end
 

@@ -4,6 +4,7 @@ module prach_detector_report
   import prach_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_clk,
   input  logic        reset,
 
   input  logic        header_push,
@@ -41,7 +42,7 @@ module prach_detector_report
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (header_push) begin
       held_beat <= header_beat;
     end else if (result_valid && result_detected) begin
@@ -79,7 +80,7 @@ module prach_detector_report
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (push) begin
       entries[write_pointer] <= {finish, held_beat};
     end

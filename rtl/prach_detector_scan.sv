@@ -4,6 +4,7 @@ module prach_detector_scan
   import prach_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_clk,
   input  logic        reset,
 
   input  logic        root_info_valid,
@@ -31,7 +32,8 @@ module prach_detector_scan
   output logic [45:0] window_total,
   output logic [10:0] window_count,
   output logic        finish,
-  output root_info_t  root
+  output root_info_t  root,
+  output logic        active
 );
 
   typedef enum logic [2:0] {
@@ -81,6 +83,7 @@ module prach_detector_scan
   logic       begin_scan;
 
   assign begin_scan = state == IDLE && queued != 2'd0 && complete[scan_slot];
+  assign active = state != IDLE || begin_scan;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -124,7 +127,7 @@ module prach_detector_scan
   assign edge_now = 11'((walk_edge + 25'd128) >> 8);
   assign walk_done = walk_index == root.shifts;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (begin_scan) begin
       walk_index <= 7'd1;
       walk_edge <= {7'd0, root.window};
@@ -144,7 +147,7 @@ module prach_detector_scan
 
     assign boundary = 11'(lane) * {2'd0, quarter};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
       if (begin_scan) begin
         found[lane] <= 1'b0;
       end else if (state == SETUP && !walk_done && !found[lane] && points - edge_now <= boundary) begin
@@ -256,7 +259,7 @@ module prach_detector_scan
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (scan_data_valid) begin
       words[word_write] <= scan_data;
     end
@@ -344,7 +347,7 @@ module prach_detector_scan
     );
 
     prach_detector_lane u_lane (
-      .clk           (clk),
+      .clk           (scan_clk),
       .reset         (reset),
       .window        (root.window),
       .top_window    (top_window),
@@ -386,7 +389,7 @@ module prach_detector_scan
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (header_push) begin
       stepped <= 9'd0;
     end else if (step) begin
@@ -409,7 +412,7 @@ module prach_detector_scan
   assign merge_emit = state == MERGE && head_valid[merge_lane] && !head_done;
   assign merge_advance = state == MERGE && !merge_emit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (header_push) begin
       merge_lane <= 2'd0;
       head_done <= 1'b0;
@@ -421,7 +424,7 @@ module prach_detector_scan
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (merge_advance && tail_valid[merge_lane]) begin
       merged_window <= tail_window[merge_lane];
       if (!tail_through[merge_lane]) begin

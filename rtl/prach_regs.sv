@@ -17,6 +17,7 @@ module prach_regs
 
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   output config_t     cfg,
   output frame_load_t frame_load,
 
@@ -157,8 +158,22 @@ module prach_regs
   assign lte_root_write = write_word[13:4] == ADDR_LTE_ROOT_BASE[15:6];
   assign nr_root_write = write_word[13:3] == ADDR_NR_ROOT_BASE[15:5];
 
+  // Clock the shadow and committed sets only in an acknowledge cycle, the
+  // only cycle in which a write or a commit is applied, and in reset
+  logic settings_enable;
+  logic settings_clk;
+
+  assign settings_enable = reg_reset | ack_q;
+
+  prach_clock_gate u_settings_gate (
+    .clk       (reg_clk),
+    .enable    (settings_enable),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
   // Shadow set
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge settings_clk) begin
     if (reg_reset) begin
       shadow <= '0;
       shadow.lte_ratio <= RATIO_ONE;
@@ -383,7 +398,7 @@ module prach_regs
   end
 
   // Committed set, changed only while no request is up
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge settings_clk) begin
     if (reg_reset) begin
       committed <= '0;
       committed.lte_ratio <= RATIO_ONE;
@@ -471,7 +486,17 @@ module prach_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the configuration only when a commit is taken
+  logic configuration_clk;
+
+  prach_clock_gate u_configuration_gate (
+    .clk       (clk),
+    .enable    (clk_take),
+    .scan_en   (scan_en),
+    .gated_clk (configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk) begin
     if (clk_take) begin
       clk_settings <= committed;
     end
@@ -542,7 +567,17 @@ module prach_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the status word only when it is sampled
+  logic status_clk;
+
+  prach_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (clk_status_start),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (clk_status_start) begin
       clk_status_word.engine_busy <= engine_busy;
       clk_status_word.timing_valid <= timing_valid;

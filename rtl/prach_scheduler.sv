@@ -5,6 +5,7 @@ module prach_scheduler
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  config_t     cfg,
   input  frame_load_t frame_load,
@@ -295,8 +296,21 @@ module prach_scheduler
     end
   end
 
-  // Copy the configuration at arm for the occasions of the subframe or slot
-  always_ff @(posedge clk) begin
+  // Copy the configuration at arm for the occasions of the subframe or slot.
+  // An arm comes only with a subframe or slot beat.
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = beat_valid & (beat_subframe | beat_slot);
+
+  prach_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (copy_enable),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (lte_arm) begin
       lte_copy.frame <= upcoming_frame;
       lte_copy.subframe <= upcoming_subframe;
@@ -344,6 +358,22 @@ module prach_scheduler
     if (capture_start[NR]) begin
       nr_capture_occasion <= nr_arm ? 3'd0 : nr_count;
     end
+  end
+
+  // Job copies load in the cycle after a capture start
+  logic job_enable;
+  logic job_clk;
+
+  assign job_enable = take_job[LTE] | take_job[NR];
+
+  prach_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (job_enable),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (take_job[LTE]) begin
       job[LTE].frame <= lte_copy.frame;
       job[LTE].subframe <= lte_copy.subframe;

@@ -5,6 +5,7 @@ module prach_store
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   // Front-end samples
   input  logic              fe_valid,
@@ -77,7 +78,20 @@ module prach_store
   assign capture_last_word = capture_write & (&fe_index[9:2]);
   assign capture_final = capture_last_word & (&capture_last_count);
 
-  always_ff @(posedge clk) begin
+  // Clock the gather registers only for LTE samples, one cycle in about 100
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = fe_valid & (fe_tech == TECH_LTE);
+
+  prach_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_enable),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (capture_take & ~(&fe_index[1:0]))
       capture_gather[fe_stream][fe_index[1:0]] <= fe_data;
     if (capture_write) begin
@@ -200,7 +214,20 @@ module prach_store
       writeback_accumulator_word[i] = transform_out_index[7 - i];
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the write-back registers only during forward-pass output
+  logic writeback_enable;
+  logic writeback_clk;
+
+  assign writeback_enable = transform_out_valid & ~transform_out_tag.inverse;
+
+  prach_clock_gate u_writeback_gate (
+    .clk       (clk),
+    .enable    (writeback_enable),
+    .scan_en   (scan_en),
+    .gated_clk (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk) begin
     if (writeback_take & ~(&transform_out_index[1:0]))
       writeback_gather[writeback_lane] <= transform_out_data;
     if (writeback_complete) begin

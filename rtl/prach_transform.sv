@@ -5,6 +5,7 @@ module prach_transform
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        transform_in_valid,
   input  logic        transform_in_first,
   input  logic        transform_in_size,
@@ -17,6 +18,34 @@ module prach_transform
   output logic [9:0]  transform_out_index,
   output logic [31:0] transform_out_data
 );
+
+  // Clock the pipeline only while a frame is inside. The gate stays open for
+  // DRAIN_CYCLES after the last input point, more than the 1,060-cycle
+  // latency of a 1,024-point frame.
+  localparam int DRAIN_CYCLES = 1100;
+
+  logic [10:0] drain;
+  logic        engine_enable;
+  logic        engine_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain <= '0;
+    end else if (transform_in_valid) begin
+      drain <= 11'(DRAIN_CYCLES);
+    end else if (drain != '0) begin
+      drain <= drain - 11'd1;
+    end
+  end
+
+  assign engine_enable = reset | transform_in_valid | (drain != '0);
+
+  prach_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_enable),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
 
   // Register the input, swapping I and Q for an inverse frame
   logic        start;
@@ -31,7 +60,7 @@ module prach_transform
   assign start = transform_in_valid & transform_in_first;
   assign inverse = start ? transform_in_tag.inverse : held_inverse;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       held_inverse <= 1'b0;
       entry_long <= 1'b0;
@@ -43,7 +72,7 @@ module prach_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     entry_size <= transform_in_size;
     entry_tag <= transform_in_tag;
     entry_data <= inverse ? {transform_in_data[15:0], transform_in_data[31:16]} : transform_in_data;
@@ -63,32 +92,34 @@ module prach_transform
     .DELAY  (512),
     .SECOND (1'b0)
   ) u_butterfly_512 (
-    .clk       (clk),
-    .reset     (reset),
-    .in_first  (entry_long),
-    .in_size   (entry_size),
-    .in_tag    (entry_tag),
-    .in_data   (entry_data),
-    .out_first (half_first),
-    .out_size  (half_size),
-    .out_tag   (half_tag),
-    .out_data  (half_data)
+    .clk        (engine_clk),
+    .memory_clk (clk),
+    .reset      (reset),
+    .in_first   (entry_long),
+    .in_size    (entry_size),
+    .in_tag     (entry_tag),
+    .in_data    (entry_data),
+    .out_first  (half_first),
+    .out_size   (half_size),
+    .out_tag    (half_tag),
+    .out_data   (half_data)
   );
 
   prach_transform_butterfly #(
     .DELAY  (256),
     .SECOND (1'b1)
   ) u_butterfly_256 (
-    .clk       (clk),
-    .reset     (reset),
-    .in_first  (half_first),
-    .in_size   (half_size),
-    .in_tag    (half_tag),
-    .in_data   (half_data),
-    .out_first (quarter_first),
-    .out_size  (quarter_size),
-    .out_tag   (quarter_tag),
-    .out_data  (quarter_data)
+    .clk        (engine_clk),
+    .memory_clk (clk),
+    .reset      (reset),
+    .in_first   (half_first),
+    .in_size    (half_size),
+    .in_tag     (half_tag),
+    .in_data    (half_data),
+    .out_first  (quarter_first),
+    .out_size   (quarter_size),
+    .out_tag    (quarter_tag),
+    .out_data   (quarter_data)
   );
 
   logic        long_first;
@@ -99,7 +130,7 @@ module prach_transform
   prach_transform_twiddle #(
     .POINTS (1024)
   ) u_twiddle_1024 (
-    .clk       (clk),
+    .clk       (engine_clk),
     .reset     (reset),
     .in_first  (quarter_first),
     .in_size   (quarter_size),
@@ -122,7 +153,7 @@ module prach_transform
 
   assign take_bypass = entry_short | (bypass & !long_first);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       bypass <= 1'b0;
       merge_first <= 1'b0;
@@ -132,7 +163,7 @@ module prach_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     merge_size <= take_bypass ? entry_size : long_size;
     merge_tag <= take_bypass ? entry_tag : long_tag;
     merge_data <= take_bypass ? entry_data : long_data;
@@ -163,39 +194,41 @@ module prach_transform
       .DELAY  (128 >> (2 * p)),
       .SECOND (1'b0)
     ) u_first (
-      .clk       (clk),
-      .reset     (reset),
-      .in_first  (pair_first[p]),
-      .in_size   (pair_size[p]),
-      .in_tag    (pair_tag[p]),
-      .in_data   (pair_data[p]),
-      .out_first (middle_first),
-      .out_size  (middle_size),
-      .out_tag   (middle_tag),
-      .out_data  (middle_data)
+      .clk        (engine_clk),
+      .memory_clk (clk),
+      .reset      (reset),
+      .in_first   (pair_first[p]),
+      .in_size    (pair_size[p]),
+      .in_tag     (pair_tag[p]),
+      .in_data    (pair_data[p]),
+      .out_first  (middle_first),
+      .out_size   (middle_size),
+      .out_tag    (middle_tag),
+      .out_data   (middle_data)
     );
 
     prach_transform_butterfly #(
       .DELAY  (64 >> (2 * p)),
       .SECOND (1'b1)
     ) u_second (
-      .clk       (clk),
-      .reset     (reset),
-      .in_first  (middle_first),
-      .in_size   (middle_size),
-      .in_tag    (middle_tag),
-      .in_data   (middle_data),
-      .out_first (turned_first),
-      .out_size  (turned_size),
-      .out_tag   (turned_tag),
-      .out_data  (turned_data)
+      .clk        (engine_clk),
+      .memory_clk (clk),
+      .reset      (reset),
+      .in_first   (middle_first),
+      .in_size    (middle_size),
+      .in_tag     (middle_tag),
+      .in_data    (middle_data),
+      .out_first  (turned_first),
+      .out_size   (turned_size),
+      .out_tag    (turned_tag),
+      .out_data   (turned_data)
     );
 
     if (p < 3) begin : g_twiddle
       prach_transform_twiddle #(
         .POINTS (256 >> (2 * p))
       ) u_twiddle (
-        .clk       (clk),
+        .clk       (engine_clk),
         .reset     (reset),
         .in_first  (turned_first),
         .in_size   (turned_size),
@@ -229,7 +262,7 @@ module prach_transform
   assign swap_out = last_first ? last_tag.inverse : transform_out_tag.inverse;
   assign last_index = transform_out_size == SIZE_256 ? 10'd255 : 10'd1023;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       transform_out_valid <= 1'b0;
       transform_out_first <= 1'b0;
@@ -250,7 +283,7 @@ module prach_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     transform_out_data <= swap_out ? {last_data[15:0], last_data[31:16]} : last_data;
   end
 

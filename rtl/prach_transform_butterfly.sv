@@ -7,6 +7,7 @@ module prach_transform_butterfly
   parameter bit SECOND = 1'b0
 ) (
   input  logic        clk,
+  input  logic        memory_clk,
   input  logic        reset,
   input  logic        in_first,
   input  logic        in_size,
@@ -106,13 +107,17 @@ module prach_transform_butterfly
     prach_transform_delay_memory #(
       .DELAY (DELAY)
     ) u_delay (
-      .clk      (clk),
-      .reset    (reset),
-      .in_data  (delay_in),
-      .out_data (delayed)
+      .clk        (clk),
+      .memory_clk (memory_clk),
+      .reset      (reset),
+      .in_data    (delay_in),
+      .out_data   (delayed)
     );
   end else begin : g_flops
     logic [31:0] line [DELAY];
+    logic        unused_memory_clk;
+
+    assign unused_memory_clk = memory_clk;
 
     always_ff @(posedge clk) begin
       line[0] <= delay_in;

@@ -4,6 +4,7 @@ module prach_transform_delay_memory #(
   parameter int DELAY = 512
 ) (
   input  logic        clk,
+  input  logic        memory_clk,
   input  logic        reset,
   input  logic [31:0] in_data,
   output logic [31:0] out_data
@@ -11,6 +12,10 @@ module prach_transform_delay_memory #(
 
   localparam int WORDS = DELAY / 2;
   localparam int ADDRESS_BITS = $clog2(WORDS);
+
+  // The macro stays on the free clock. While the registers are gated it
+  // repeats their last access, which touches no frame's data because the
+  // gate closes only once the pipeline is empty.
 
   // Alternate write and read cycles over a ring of words
   logic                    write_cycle;
@@ -48,7 +53,7 @@ module prach_transform_delay_memory #(
 
   if (DELAY == 512) begin : g_512
     prach_sram_256x64 u_sram (
-      .clk        (clk),
+      .clk        (memory_clk),
       .enable     (1'b1),
       .write      (write_cycle),
       .address    (write_cycle ? pointer : read_address),
@@ -57,7 +62,7 @@ module prach_transform_delay_memory #(
     );
   end else if (DELAY == 256) begin : g_256
     prach_sram_128x64 u_sram (
-      .clk        (clk),
+      .clk        (memory_clk),
       .enable     (1'b1),
       .write      (write_cycle),
       .address    (write_cycle ? pointer : read_address),
@@ -66,7 +71,7 @@ module prach_transform_delay_memory #(
     );
   end else begin : g_128
     prach_sram_64x64 u_sram (
-      .clk           (clk),
+      .clk           (memory_clk),
       .read_enable   (!write_cycle),
       .read_address  (read_address),
       .read_data     (read_word),

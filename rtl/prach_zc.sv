@@ -5,6 +5,7 @@ module prach_zc
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        read_valid,
   input  logic        read_first,
@@ -55,15 +56,43 @@ module prach_zc
     .active_start   (active_start)
   );
 
+  // Gate the pipeline while it holds no point. The busy flag is set exactly
+  // when some stage from 1 to 7 holds a valid point.
+  logic valid_1;
+  logic valid_2;
+  logic valid_3;
+  logic valid_4;
+  logic valid_5;
+  logic valid_6;
+  logic busy;
+  logic pipeline_enable;
+  logic pipeline_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= read_valid | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | valid_6;
+    end
+  end
+
+  assign pipeline_enable = reset | read_valid | busy;
+
+  prach_clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (pipeline_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clk)
+  );
+
   // Stage 1: register the point
-  logic        valid_1;
   logic        first_1;
   logic [9:0]  index_1;
   logic        size_1;
   pass_tag_t   tag_1;
   logic [31:0] data_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       valid_1 <= 1'b0;
     end else begin
@@ -71,7 +100,7 @@ module prach_zc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     first_1 <= read_first;
     index_1 <= read_index;
     size_1 <= read_size;
@@ -102,14 +131,13 @@ module prach_zc
   assign phase_sum = {1'b0, phase_now} + {1'b0, step_now};
   assign step_sum = {1'b0, step_now} + {1'b0, active_inverse};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (valid_1 && tag_1.inverse && allocated_1) begin
       phase_q <= phase_sum >= length_1 ? 10'(phase_sum - length_1) : phase_sum[9:0];
       step_q <= step_sum >= length_1 ? 10'(step_sum - length_1) : step_sum[9:0];
     end
   end
 
-  logic        valid_2;
   logic        first_2;
   logic        size_2;
   pass_tag_t   tag_2;
@@ -117,7 +145,7 @@ module prach_zc
   logic [9:0]  phase_2;
   logic        zero_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       valid_2 <= 1'b0;
     end else begin
@@ -125,7 +153,7 @@ module prach_zc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     first_2 <= first_1;
     size_2 <= size_1;
     tag_2 <= tag_1;
@@ -143,7 +171,6 @@ module prach_zc
   assign angle_product = phase_2 * angle_scale;
   assign angle_2 = 10'((angle_product + 30'(1 << (ANGLE_SHIFT - 1))) >> ANGLE_SHIFT);
 
-  logic        valid_3;
   logic        first_3;
   logic        size_3;
   pass_tag_t   tag_3;
@@ -151,7 +178,7 @@ module prach_zc
   logic [9:0]  angle_3;
   logic        zero_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       valid_3 <= 1'b0;
     end else begin
@@ -159,7 +186,7 @@ module prach_zc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     first_3 <= first_2;
     size_3 <= size_2;
     tag_3 <= tag_2;
@@ -180,13 +207,12 @@ module prach_zc
   assign table_index = octant_3[0] ? 8'd128 - {1'b0, rest_3} : {1'b0, rest_3};
 
   prach_zc_table u_table (
-    .clk    (clk),
+    .clk    (pipeline_clk),
     .index  (table_index),
     .cosine (cosine_4),
     .sine   (sine_4)
   );
 
-  logic        valid_4;
   logic        first_4;
   logic        size_4;
   pass_tag_t   tag_4;
@@ -196,7 +222,7 @@ module prach_zc
   logic        sine_negative_4;
   logic        zero_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       valid_4 <= 1'b0;
     end else begin
@@ -204,7 +230,7 @@ module prach_zc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     first_4 <= first_3;
     size_4 <= size_3;
     tag_4 <= tag_3;
@@ -226,7 +252,6 @@ module prach_zc
   assign cosine_signed = cosine_negative_4 ? -cosine_magnitude : cosine_magnitude;
   assign sine_signed = sine_negative_4 ? -sine_magnitude : sine_magnitude;
 
-  logic        valid_5;
   logic        first_5;
   logic        size_5;
   pass_tag_t   tag_5;
@@ -234,7 +259,7 @@ module prach_zc
   logic [16:0] cosine_5;
   logic [16:0] sine_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       valid_5 <= 1'b0;
     end else begin
@@ -242,7 +267,7 @@ module prach_zc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     first_5 <= first_4;
     size_5 <= size_4;
     tag_5 <= tag_4;
@@ -266,7 +291,6 @@ module prach_zc
   assign data_i_5 = data_5[15:0];
   assign data_q_5 = data_5[31:16];
 
-  logic              valid_6;
   logic              first_6;
   logic              size_6;
   pass_tag_t         tag_6;
@@ -275,7 +299,7 @@ module prach_zc
   logic signed [32:0] product_qc;
   logic signed [32:0] product_is;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       valid_6 <= 1'b0;
     end else begin
@@ -283,7 +307,7 @@ module prach_zc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     first_6 <= first_5;
     size_6 <= size_5;
     tag_6 <= tag_5;
@@ -308,7 +332,7 @@ module prach_zc
   assign limit_i = {scaled_i[19], {15{!scaled_i[19]}}};
   assign limit_q = {scaled_q[19], {15{!scaled_q[19]}}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       transform_in_valid <= 1'b0;
     end else begin
@@ -316,7 +340,7 @@ module prach_zc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     transform_in_first <= first_6;
     transform_in_size <= size_6;
     transform_in_tag <= tag_6;

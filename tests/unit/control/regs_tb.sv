@@ -61,6 +61,7 @@ module regs_tb;
     .reg_rdata     (reg_rdata),
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (1'b0),
     .cfg           (cfg),
     .frame_load    (frame_load),
     .timing_valid  (timing_valid),

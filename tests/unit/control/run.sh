@@ -34,14 +34,16 @@ run_bench() {
   failed=$((failed + bench_failed))
 }
 
-run_bench regs_tb "$root/rtl/prach_pkg.sv" "$root/rtl/prach_sync.sv" \
+clock_gate="$root/macros/ICGx1_ASAP7_75t_L.v $root/rtl/prach_clock_gate.sv"
+run_bench regs_tb "$root/rtl/prach_pkg.sv" $clock_gate "$root/rtl/prach_sync.sv" \
   "$root/rtl/prach_reset_sync.sv" "$root/rtl/prach_regs.sv"
-run_bench scheduler_tb "$root/rtl/prach_pkg.sv" "$root/rtl/prach_scheduler.sv"
+run_bench scheduler_tb "$root/rtl/prach_pkg.sv" $clock_gate "$root/rtl/prach_scheduler.sv"
 
 # Lint the whole top, allowing only the package's unused constants
 echo "linting prach"
 ls "$root"/rtl/*.sv | grep -v prach_pkg.sv > files.f
-if verilator --lint-only -Wall -Wno-UNUSEDPARAM -I"$root/rtl" "$root/rtl/prach_pkg.sv" -f files.f \
+if verilator --lint-only -Wall -Wno-UNUSEDPARAM -I"$root/rtl" "$root/tests/unit/clock_gate.vlt" \
+     "$root/rtl/prach_pkg.sv" -f files.f \
      "$root"/macros/*.v --top-module prach > lint.log 2>&1; then
   echo "PASS lint"
   passed=$((passed + 1))

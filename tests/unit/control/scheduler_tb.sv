@@ -7,6 +7,7 @@ module scheduler_tb;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        scan_en = 1'b0;
   config_t     cfg;
   frame_load_t frame_load;
   logic        beat_valid = 1'b0;

@@ -10,6 +10,7 @@ module detector_tb;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        scan_en = 1'b0;
   logic        transform_out_valid = 1'b0;
   logic        transform_out_first = 1'b0;
   logic        transform_out_size = 1'b0;

@@ -22,8 +22,10 @@ def files(*names):
 
 
 PACKAGE = files("rtl/prach_pkg.sv")
-ZC = files("rtl/prach_zc_table.sv", "rtl/prach_zc_root.sv", "rtl/prach_zc.sv")
-DETECTOR = files("macros/fakeram_256x128.v", "rtl/prach_sram_256x128.sv", "rtl/prach_detector_add.sv",
+CLOCK_GATE = files("macros/ICGx1_ASAP7_75t_L.v", "rtl/prach_clock_gate.sv")
+WAIVERS = files("tests/unit/clock_gate.vlt")
+ZC = CLOCK_GATE + files("rtl/prach_zc_table.sv", "rtl/prach_zc_root.sv", "rtl/prach_zc.sv")
+DETECTOR = CLOCK_GATE + files("macros/fakeram_256x128.v", "rtl/prach_sram_256x128.sv", "rtl/prach_detector_add.sv",
                  "rtl/prach_detector_integer.sv", "rtl/prach_detector_power.sv", "rtl/prach_detector_profile.sv",
                  "rtl/prach_detector_lane.sv", "rtl/prach_detector_scan.sv", "rtl/prach_detector_noise.sv",
                  "rtl/prach_detector_report.sv", "rtl/prach_detector.sv")
@@ -46,7 +48,8 @@ def run(command, timeout=900):
 
 def lint(top, sources):
     # The package's constants are shared by every unit, so unused ones are expected here
-    code, output = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "--top-module", top] + sources)
+    code, output = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "--top-module", top]
+                       + WAIVERS + sources)
     warnings = [line for line in output.splitlines() if line.startswith("%") and "fakeram" not in line]
     record("lint %s" % top, code == 0 and not warnings, "; ".join(warnings[:3]))
 

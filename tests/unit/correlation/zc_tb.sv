@@ -10,6 +10,7 @@ module zc_tb;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        scan_en = 1'b0;
   logic        read_valid = 1'b0;
   logic        read_first = 1'b0;
   logic        read_last = 1'b0;

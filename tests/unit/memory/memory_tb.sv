@@ -48,6 +48,7 @@ module memory_tb;
   prach_store u_store (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (1'b0),
     .fe_valid               (fe_valid),
     .fe_tech                (fe_tech),
     .fe_stream              (fe_stream),
@@ -81,6 +82,7 @@ module memory_tb;
   prach_accumulator u_accumulator (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (1'b0),
     .fe_valid            (fe_valid),
     .fe_tech             (fe_tech),
     .fe_stream           (fe_stream),

@@ -34,7 +34,8 @@ done
 echo "memory tests: building"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -j "$threads" --top-module memory_tb -Mdir "$build/obj" -o memory_tb \
-  rtl/prach_pkg.sv macros/fakeram_256x128.v rtl/prach_sram_256x128.sv \
+  rtl/prach_pkg.sv macros/fakeram_256x128.v macros/ICGx1_ASAP7_75t_L.v \
+  rtl/prach_clock_gate.sv rtl/prach_sram_256x128.sv \
   rtl/prach_accumulator.sv rtl/prach_store.sv tests/unit/memory/memory_tb.sv \
   > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 

@@ -18,6 +18,7 @@ import vectors  # noqa: E402
 
 RTL = [
     "rtl/prach_pkg.sv",
+    "rtl/prach_clock_gate.sv",
     "rtl/prach_sram_256x64.sv",
     "rtl/prach_sram_128x64.sv",
     "rtl/prach_sram_64x64.sv",
@@ -28,6 +29,7 @@ RTL = [
     "rtl/prach_transform.sv",
 ]
 MACROS = [
+    "macros/ICGx1_ASAP7_75t_L.v",
     "macros/fakeram_256x64.v",
     "macros/fakeram7_128x64.v",
     "macros/fakeregfile_64x64.v",
@@ -78,7 +80,7 @@ def check_model(results):
 
 def lint(results):
     command = ["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM",
-               "--top-module", "prach_transform"] + RTL + MACROS
+               "--top-module", "prach_transform", "tests/unit/clock_gate.vlt"] + RTL + MACROS
     try:
         run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     except OSError as error:

@@ -25,6 +25,7 @@ module transform_tb;
   prach_transform dut (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (1'b0),
     .transform_in_valid  (in_valid),
     .transform_in_first  (in_first),
     .transform_in_size   (in_size),
