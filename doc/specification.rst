@@ -26,6 +26,7 @@ cells.
    correlation
    control
    verification
+   checks
    integration
    design_review
 

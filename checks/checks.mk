@@ -1,0 +1,131 @@
+# Project checks of the final layout and netlist
+
+include tools/checks.mk
+
+CHECK_BUILD := build/checks
+
+# Final layout files, as the sign-off configuration names them for this
+# build folder
+FINAL_FILES := $(shell python3 -c 'import string, sys, tomllib; \
+	config = tomllib.load(open("signoff/prach.toml", "rb")); \
+	names = config.get("vars", {}) | dict(arg.split("=", 1) for arg in sys.argv[1:]); \
+	print(*(string.Template(config["files"][key]).substitute(names) for key in ("def", "gds")))' \
+	$(if $(BUILD),build=$(BUILD)))
+FINAL_DEF ?= $(word 1,$(FINAL_FILES))
+FINAL_GDS ?= $(word 2,$(FINAL_FILES))
+FINAL_NETLIST ?= $(FINAL_DEF:.def=.v)
+
+.PHONY: own-checks own-checks-demo scan-shift scan-shift-demo reset-state reset-state-demo \
+	store-latency store-latency-demo final-targets final-targets-demo final-layout final-withdrawn
+
+.NOTPARALLEL: own-checks own-checks-demo
+
+own-checks: scan-shift reset-state store-latency final-targets final-layout final-withdrawn
+	@echo "own checks: PASS"
+
+own-checks-demo: scan-shift-demo reset-state-demo store-latency-demo final-targets-demo
+	@echo "own checks: every demonstration failed as it should"
+
+# Cell models
+# Copy the kit's models once for each threshold voltage. The project's own
+# model of ICGx1_ASAP7_75t_L replaces the kit's, which is dropped.
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(foreach vt,R L SL,$(CHECK_BUILD)/cells/cells_$(vt).v)
+NETLIST_MODELS = $(CELL_MODELS) $(wildcard macros/*.v)
+
+$(CHECK_BUILD)/cells/cells_%.v: $(wildcard $(KIT_CELLS)/*.v)
+	mkdir -p $(@D)
+	cat $(KIT_CELLS)/asap7sc7p5t_*.v $(KIT_CELLS)/empty.v \
+	  | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' > $@
+
+# Scan shift through every chain: $(call scan_shift,NETLIST,FOLDER)
+scan_shift = mkdir -p $2 \
+	&& python3 checks/scan_chains.py $1 $2/chains.args \
+	&& $(CHECK_SIMULATE) --top scan_shift_tb $(NETLIST_MODELS) $1 checks/scan_shift_tb.sv $$(cat $2/chains.args) 2>&1 \
+	  | tee $2/scan_shift.log \
+	&& grep -q '^scan shift: PASS' $2/scan_shift.log
+
+scan-shift: $(CELL_MODELS)
+	$(call scan_shift,$(FINAL_NETLIST),$(CHECK_BUILD)/scan)
+
+# Show the scan check failing on a flop whose scan enable is tied low
+scan-shift-demo: $(CELL_MODELS)
+	mkdir -p $(CHECK_BUILD)/demo
+	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(FINAL_NETLIST) > $(CHECK_BUILD)/demo/scan_enable_low.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_BUILD)/demo/scan_enable_low.v
+	if $(call scan_shift,$(CHECK_BUILD)/demo/scan_enable_low.v,$(CHECK_BUILD)/demo/scan); then \
+	  echo "scan-shift-demo: FAIL the spoiled netlist passed"; exit 1; fi
+	grep '^scan shift: FAIL' $(CHECK_BUILD)/demo/scan/scan_shift.log
+	echo "scan-shift-demo: PASS the spoiled netlist failed"
+
+# Control outputs after both resets from an unknown start: $(call reset_state,NETLIST,FOLDER)
+reset_state = mkdir -p $2 \
+	&& $(CHECK_SIMULATE) --top reset_tb $(NETLIST_MODELS) $1 checks/reset_tb.sv 2>&1 | tee $2/reset.log \
+	&& grep -q '^reset: PASS' $2/reset.log
+
+reset-state: $(CELL_MODELS)
+	$(call reset_state,$(FINAL_NETLIST),$(CHECK_BUILD)/reset)
+
+# Show the reset check failing on a clk reset synchronizer cut from rst_n
+reset-state-demo: $(CELL_MODELS)
+	mkdir -p $(CHECK_BUILD)/demo
+	sed "/u_reset_sync\.stage1/,/;/s/\.D([^)]*)/.D(1'bx)/" $(FINAL_NETLIST) > $(CHECK_BUILD)/demo/reset_cut.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_BUILD)/demo/reset_cut.v
+	if $(call reset_state,$(CHECK_BUILD)/demo/reset_cut.v,$(CHECK_BUILD)/demo/reset); then \
+	  echo "reset-state-demo: FAIL the spoiled netlist passed"; exit 1; fi
+	grep '^reset: FAIL' $(CHECK_BUILD)/demo/reset/reset.log
+	echo "reset-state-demo: PASS the spoiled netlist failed"
+
+# Store read latency from the pass request to the data: $(call store_latency,BANK_MODEL,FOLDER)
+store_latency = mkdir -p $2 \
+	&& $(CHECK_SIMULATE) --top store_latency_tb rtl/prach_pkg.sv macros/ICGx1_ASAP7_75t_L.v $1 \
+	  rtl/prach_clock_gate.sv rtl/prach_sram_256x128.sv rtl/prach_accumulator.sv rtl/prach_store.sv \
+	  checks/store_latency_tb.sv 2>&1 | tee $2/store_latency.log \
+	&& grep -q '^store latency: PASS' $2/store_latency.log
+
+store-latency:
+	$(call store_latency,macros/fakeram_256x128.v,$(CHECK_BUILD)/store)
+
+# Show the latency check failing on a bank whose read takes one cycle more
+store-latency-demo:
+	mkdir -p $(CHECK_BUILD)/demo
+	sed -e 's/rd_out <= /late <= /' \
+	  -e 's/^\(  reg \[127:0\] mem \[0:255\];\)/\1\n  reg [127:0] late;\n\n  always @(posedge clk)\n    rd_out <= late;/' \
+	  macros/fakeram_256x128.v > $(CHECK_BUILD)/demo/fakeram_256x128.v
+	! cmp -s macros/fakeram_256x128.v $(CHECK_BUILD)/demo/fakeram_256x128.v
+	if $(call store_latency,$(CHECK_BUILD)/demo/fakeram_256x128.v,$(CHECK_BUILD)/demo/store); then \
+	  echo "store-latency-demo: FAIL the slow bank passed"; exit 1; fi
+	grep '^store latency: FAIL' $(CHECK_BUILD)/demo/store/store_latency.log
+	echo "store-latency-demo: PASS the slow bank failed"
+
+# Utilization, outline, SLVT share and supply mesh: $(call final_targets,DEF,FOLDER)
+final_targets = mkdir -p $2 \
+	&& CHECK_DEF=$(abspath $1) $(CHECK_LAYOUT) checks/targets.tcl 2>&1 | tee $2/targets.log \
+	&& grep -q '^targets: PASS' $2/targets.log
+
+final-targets: $(PLATFORM_DIR)/.ready
+	$(call final_targets,$(FINAL_DEF),$(CHECK_BUILD)/targets)
+
+# Show the target check failing on a square outline with RVT cells made SLVT
+final-targets-demo: $(PLATFORM_DIR)/.ready
+	mkdir -p $(CHECK_BUILD)/demo
+	sed -E -e 's/^DIEAREA \( 0 0 \) \( ([0-9]+) [0-9]+ \)/DIEAREA ( 0 0 ) ( \1 \1 )/' \
+	  -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_DEF) > $(CHECK_BUILD)/demo/targets.def
+	if $(call final_targets,$(CHECK_BUILD)/demo/targets.def,$(CHECK_BUILD)/demo/targets); then \
+	  echo "final-targets-demo: FAIL the spoiled layout passed"; exit 1; fi
+	grep -q '^targets: FAIL outline' $(CHECK_BUILD)/demo/targets/targets.log
+	grep -q '^targets: FAIL SLVT' $(CHECK_BUILD)/demo/targets/targets.log
+	echo "final-targets-demo: PASS the spoiled layout failed"
+
+# Floorplan, pin order, layers and chains of the final layout, by the
+# placed-layout check (its failure is shown by check-layout-demo)
+final-layout: $(PLATFORM_DIR)/.ready
+	CHECK_DEF=$(abspath $(FINAL_DEF)) FLOW_CONFIG=$(abspath flow/config.mk) \
+	  $(CHECK_LAYOUT) flow/check_layout_targets.tcl || { echo "final layout: FAIL"; exit 1; }
+	echo "final layout: PASS"
+
+# No withdrawn memory in the final netlist or GDS (its failure is shown by
+# check-withdrawn-demo)
+final-withdrawn:
+	python3 flow/check_withdrawn.py $(FINAL_NETLIST) $(FINAL_GDS) || { echo "final withdrawn: FAIL"; exit 1; }
+	echo "final withdrawn: PASS"

@@ -1,0 +1,189 @@
+Project checks
+==============
+
+The sign-off command judges timing, layout, power, the testbench and
+equivalence, but some targets of the ``prach`` block are outside its reach.
+A few short scripts of the project cover them. They run after the sign-off
+command in ``make signoff``, and you can run them on their own with::
+
+   make own-checks
+
+Each check prints its progress and ends with a line that holds ``PASS`` or
+``FAIL``. A check that cannot run, for example because an input file is
+missing or the simulator stops with an error, fails. The checks write into
+``build/checks``.
+
+By default the checks read the routed design: the DEF and GDS that the
+sign-off configuration names in the layout's build folder (``BUILD``,
+``build/flow`` unless you set it), and the netlist ``prach.v`` beside the
+DEF. To run them on another layout, set ``FINAL_DEF``, ``FINAL_NETLIST``
+and ``FINAL_GDS`` on the make command line, for example to the placed files
+in ``build/flow/results/place``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 24 20
+
+   * - Target
+     - What the design is held to
+     - Figure printed
+     - Spoiled input of the demonstration
+   * - ``scan-shift``
+     - Every one of the 12 chains shifts a pattern from ``scan_in`` to
+       ``scan_out`` with the length traced in the netlist
+     - Traced length, cycles until the marker, bits checked, bits wrong or
+       unknown, for each chain
+     - One flop's scan enable tied low
+   * - ``reset-state``
+     - No control output is unknown after both resets of minimum length
+     - Cycles checked on each clock, cycles with an unknown output
+     - The first stage of the ``clk`` reset synchronizer cut from ``rst_n``
+   * - ``store-latency``
+     - Every point of a store or accumulator pass is on ``read_data`` exactly
+       three cycles after the pass request
+     - Passes, points, lowest and highest latency in cycles
+     - A 256x128 bank model whose read takes one more cycle
+   * - ``final-targets``
+     - Utilization, outline, SLVT share and the supply mesh layers
+     - Each figure against its target
+     - A square die, and every RVT cell made SLVT
+   * - ``final-layout``
+     - Macro placement, keep-outs, the south pin order, routing layers and
+       chains, by the placed-layout check of the flow
+     - As the placed-layout check
+     - Shown by ``check-layout-demo``
+   * - ``final-withdrawn``
+     - No 256x256 memory named in the netlist or the GDS
+     - Files checked and withdrawn names found
+     - Shown by ``check-withdrawn-demo``
+
+Run ``make own-checks-demo`` to see each of the first four checks fail on
+its spoiled input. A demonstration passes only when its check fails with the
+expected ``FAIL`` line, and it also fails when the spoiling edit did not
+change the input.
+
+Scan shift
+----------
+
+``checks/scan_chains.py`` traces each chain in the netlist, from the
+``scan_in`` port through buffers and inverters to the ``SI`` pin of a scan
+flop, then from that flop's ``QN`` to the next, until it reaches the
+``scan_out`` port. It fails where a chain forks, stops, loops or holds a
+flop other than a rising-edge scan flop. The ASAP7 scan flop has only an
+inverting output, so the tracer also counts whether the chain inverts.
+
+The testbench ``checks/scan_shift_tb.sv`` then simulates the netlist in four
+states from an unknown start, with ``scan_en`` and ``test_mode`` high and
+both clocks at 100 MHz. The same pattern enters every chain: 16 zeros, a
+single one as a marker, 15 zeros and then ``0011`` repeated. Each output is
+sampled in the middle of the cycle. A chain passes when the marker arrives
+after exactly the traced number of cycles and every bit from then on equals
+the input bit of that many cycles before, inverted where the chain inverts.
+At least 160 bits pass through every flop of every chain. Chain 11 is the
+``reg_clk`` chain and chains 0 to 10 are the ``clk`` chains.
+
+Reset state
+-----------
+
+The testbench ``checks/reset_tb.sv`` simulates the netlist in four states.
+Every flop and both reset inputs start unknown, and both clocks run at
+their functional rates. ``rst_n`` is then held low for 16 ``clk`` cycles and
+``reg_rst_n`` for 4 ``reg_clk`` cycles, the minimum lengths of the
+interface specification (section Resets). From the third rising edge after
+each release, ``sample_tready``, ``report_tvalid`` and ``report_tlast`` are
+checked in every ``clk`` cycle and ``reg_ack`` in every ``reg_clk`` cycle,
+for about 3,600 and 320 cycles. The check also needs the one abort beat
+that follows the ``clk`` reset and one acknowledge of a read of ``ID``, so
+that each output changes at least once while it is watched.
+
+Store read latency
+------------------
+
+The testbench ``checks/store_latency_tb.sv`` runs ``prach_store`` and
+``prach_accumulator`` at RTL with the bank model of ``macros/``. It fills
+all ten banks with words that name their bank, word and lane, then offers a
+forward and an inverse pass of every stream of both memories, 32 passes in
+all. The latency of point n is the number of cycles from the cycle in which
+``pass_valid`` and ``pass_ready`` are both high to the cycle in which that
+point's word is on ``read_data``, less n. Every point must have a latency of
+three cycles, with ``read_valid`` high and ``read_index`` equal to n. This
+measures the address register, the macro read and the data register behind
+the bank and lane select, as the memory chapter gives them.
+
+Layout targets
+--------------
+
+``checks/targets.tcl`` reads the final DEF and checks the targets below.
+The flow's placed-layout check, run again on the final DEF by
+``final-layout``, covers the macro placement, keep-outs, pin sides, the
+south pin order of the interface specification (section Ports), the signal
+layers of the flow settings, the absence of supply straps on M3 to M7, and
+the chain structure. The sign-off command itself holds signal wires to M7
+and supply wires to M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Rule
+   * - Utilization
+     - Area of cells, taps and macros over the core area, without filler
+       and decap cells, within 2 points of 53%. The outline is sized for
+       53% from the synthesized netlist, and the 2 points allow for the
+       buffers of the clock tree and of repair. A larger gap means that the
+       outline no longer fits the design.
+   * - Outline
+     - Die width over height within 1% of 1.6, so the long edge is south.
+       The core is 1.6 to 1 and the 2.16 um margin round it lowers the
+       die's ratio to about 1.587.
+   * - SLVT share
+     - SLVT cells at most 25% of all cells, without taps, filler and decap
+       cells and macros
+   * - Supply mesh
+     - ``VDD`` and ``VSS`` each have straps longer than 10 um on both M8
+       and M9
+
+Clock slew
+----------
+
+The constraints set no slew limit on clock paths (no ``set_max_transition
+-clock_path`` in ``constraints/``), so the project has no check of clock
+slew. The sign-off command's slew check applies to every pin. If such a
+limit is added, a check that reads the slew at every pin of the clock tree
+at each corner and mode must be added with it.
+
+Results
+-------
+
+The routed layout did not exist when the checks were written. They were run
+on the placed layout (``build/flow/results/place``), where every check
+passed except ``final-withdrawn``, which failed because there is no GDS
+before routing. On a trial layout after clock-tree synthesis the scan,
+reset and layout checks passed, but the utilization was 55.5% and failed.
+An outline sized at 53% from the synthesized netlist will therefore miss the
+target once the tree and repair buffers are in, unless the sizing allows
+for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure on the placed layout
+   * - ``scan-shift``
+     - Chains 0 to 10 of 2,679 or 2,680 flops, chain 11 of 1,190, 30,669
+       in all. Every marker after its traced length, no bit wrong or
+       unknown
+   * - ``reset-state``
+     - 3,635 ``clk`` cycles and 322 ``reg_clk`` cycles checked, none
+       unknown
+   * - ``store-latency``
+     - 32 passes, 20,480 points, every one after 3 cycles
+   * - ``final-targets``
+     - Utilization 53.9%, outline 341.01 by 214.92 um (1.587), SLVT 7.6%,
+       mesh on M8 and M9
+   * - ``final-layout``
+     - Every item met
