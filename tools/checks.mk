@@ -1,0 +1,11 @@
+# Tool commands of the project's own checks
+
+CHECK_THREADS ?= 4
+
+# Simulator in four states, so that netlist flops start unknown. The cells'
+# specify blocks are off because no delays are annotated.
+CHECK_SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --seed 1 \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# Layout database scripts
+CHECK_LAYOUT = laypnr -exit -threads $(CHECK_THREADS)
