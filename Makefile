@@ -7,7 +7,9 @@ export FLOW_HOME
 
 include tools/flow.mk
 
-BUILD := build/flow
+# Build folder, overridable so that trials and full runs keep apart
+BUILD ?= build/flow
+export FLOW_BUILD := $(abspath $(BUILD))
 PLATFORM_DIR := $(abspath build/platform/asap7)
 export PLATFORM_DIR
 DECIM_MULTIPLIERS ?= 6
@@ -15,7 +17,7 @@ RTL_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('d
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/prach/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/prach/base
 
-.PHONY: all platform synth floorplan place timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow
+.PHONY: all platform synth floorplan place cts grt route final gds clock-report image handoff signoff timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow
 all: place
 
 # Content stamps
@@ -30,8 +32,16 @@ $(BUILD)/stamps/%.sum: FORCE
 FORCE:
 
 # Technology set-up
-STAMP_INPUTS_platform = flow/platform.sh flow/check_withdrawn.py
-$(PLATFORM_DIR)/.ready: $(BUILD)/stamps/platform.sum
+# The platform copy is shared by every build folder, so its stamp stands
+# beside it and a new build folder does not copy it again under a running
+# flow.
+PLATFORM_STAMP := $(dir $(PLATFORM_DIR))platform.sum
+$(PLATFORM_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/platform.sh flow/check_withdrawn.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: platform inputs changed"; fi
+
+$(PLATFORM_DIR)/.ready: $(PLATFORM_STAMP)
 	bash flow/platform.sh $(PLATFORM_DIR)
 	touch $@
 
@@ -55,7 +65,7 @@ synth: $(BUILD)/results/synth/prach.v
 
 # Floorplan: core size, pins, macros, taps, grid and scan swap
 STAMP_INPUTS_floorplan = $(BUILD)/results/synth/prach.v flow/config.mk flow/core_size.tcl flow/pins.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_controls.tcl flow/checks.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_controls.tcl flow/checks.tcl flow/parasitics.tcl flow/global_route.tcl \
 	flow/check_macros.tcl flow/check_supply.tcl constraints/prach.func.sdc constraints/prach.common.sdc
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/results/synth/prach.v
 $(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sum
@@ -72,13 +82,104 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sum
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # Placement, with the scan chains stitched after global placement
-STAMP_INPUTS_place = $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair_placed.tcl flow/check_placed.tcl flow/checks.tcl
+STAMP_INPUTS_place = $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/parasitics.tcl flow/scan_stitch.tcl flow/repair_placed.tcl flow/check_placed.tcl flow/checks.tcl
 $(BUILD)/stamps/place.sum: $(ORFS_RESULTS)/2_floorplan.odb
 $(BUILD)/results/place/prach.def: $(BUILD)/stamps/place.sum
 	$(LAYOUT_FLOW) do-place
 	! grep -hE '$(LAYOUT_SDC_MISSES)' $(ORFS_LOGS)/3_*.log
 
 place: $(BUILD)/results/place/prach.def
+
+# Clock tree, with the memory clock pins hung on the register tree
+STAMP_INPUTS_cts = $(ORFS_RESULTS)/3_place.odb flow/config.mk flow/config_route.mk flow/parasitics.tcl flow/pre_cts.tcl flow/post_cts.tcl \
+	flow/macro_clocks.tcl flow/clock_figures.tcl constraints/prach.func.sdc constraints/prach.common.sdc
+$(BUILD)/stamps/cts.sum: $(BUILD)/results/place/prach.def
+$(ORFS_RESULTS)/4_cts.odb: $(BUILD)/stamps/cts.sum
+	$(LAYOUT_FLOW) do-cts
+	! grep -hE '$(LAYOUT_SDC_MISSES)' $(ORFS_LOGS)/4_*.log
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+# Global route with timing repair on its parasitics
+STAMP_INPUTS_grt = $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/config_route.mk
+$(BUILD)/stamps/grt.sum: $(ORFS_RESULTS)/4_cts.odb
+$(ORFS_RESULTS)/5_1_grt.odb: $(BUILD)/stamps/grt.sum
+	$(LAYOUT_FLOW) do-5_1_grt
+	! grep -hE '$(LAYOUT_SDC_MISSES)' $(ORFS_LOGS)/5_1_*.log
+
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+# Detailed route, antenna repair and filler cells
+STAMP_INPUTS_route = $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk flow/config_route.mk flow/route_repair.tcl
+$(BUILD)/stamps/route.sum: $(ORFS_RESULTS)/5_1_grt.odb
+$(ORFS_RESULTS)/5_route.odb: $(BUILD)/stamps/route.sum
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+# Final database, netlist and parasitics
+STAMP_INPUTS_final = $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/config_route.mk
+$(BUILD)/stamps/final.sum: $(ORFS_RESULTS)/5_route.odb
+$(BUILD)/results/final/prach.def: $(BUILD)/stamps/final.sum
+	$(LAYOUT_FLOW) do-finish
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/prach.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(@D)/prach.sdc
+
+final: $(BUILD)/results/final/prach.def
+
+# GDS from the platform copy, with pin shapes on the drawing datatype too
+$(BUILD)/results/final/prach.gds: $(BUILD)/results/final/prach.def flow/gds_pins.py
+	$(LAYOUT_FLOW) do-gds
+	python3 flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@
+	python3 flow/check_withdrawn.py $@
+
+gds: $(BUILD)/results/final/prach.gds
+
+# Clock tree figures of the routed layout at every corner
+CLOCK_CORNERS := SS TT FF
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/results/final/clock_tree_$(corner).rpt)
+$(BUILD)/results/final/clock_tree_%.rpt: $(BUILD)/results/final/prach.def flow/report_clock_tree.tcl flow/clock_figures.tcl
+	LAYOUT_CORNER=$* LAYOUT_DEF=$(abspath $<) CLOCK_SPEF=$(abspath $(ORFS_RESULTS)/6_final.spef) CLOCK_REPORT=$(abspath $@) \
+	PRACH_ROOT=$(CURDIR) PRACH_SDC=$(abspath constraints/prach.func.sdc) $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl
+	head -20 $@
+
+# Picture of the routed layout for the documents, drawn by OpenROAD
+PICTURE = openroad -exit -threads $(THREADS)
+IMAGE := doc/images/layout.png
+image: $(IMAGE)
+$(IMAGE): $(BUILD)/results/final/prach.def flow/layout_image.tcl
+	mkdir -p $(@D) $(BUILD)/image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(BUILD)/image/layout.png) IMAGE_RESOLUTION=0.5 \
+	$(PICTURE) flow/layout_image.tcl
+	convert $(BUILD)/image/layout.png -resize 720x -colors 64 $@
+	test $$(stat -c %s $@) -lt 300000
+
+# Hand-off views: GDS, abstract, netlist, and timing, parasitics and
+# constraints of each corner and mode
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+handoff: $(HANDOFF)/prach.lef
+$(HANDOFF)/prach.lef: $(BUILD)/results/final/prach.gds flow/handoff_views.tcl flow/read_layout.tcl constraints/prach.func.sdc \
+	constraints/prach.shift.sdc constraints/prach.common.sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/views_sdc
+	cp $(BUILD)/results/final/prach.gds $(BUILD)/results/final/prach.v $(HANDOFF)/
+	cp constraints/prach.func.sdc $(HANDOFF)/views_sdc/
+	sed '/set_driving_cell/d' constraints/prach.common.sdc > $(HANDOFF)/views_sdc/prach.common.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  if [ $$corner = TT ]; then export HANDOFF_ABSTRACT=1; else unset HANDOFF_ABSTRACT; fi; \
+	  LAYOUT_CORNER=$$corner LAYOUT_DEF=$(abspath $(BUILD)/results/final/prach.def) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF)/views_sdc/prach.func.sdc) PRACH_ROOT=$(CURDIR) \
+	  $(LAYOUT_SCRIPT) flow/handoff_views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  LAYOUT_CORNER=TT LAYOUT_DEF=$(abspath $(BUILD)/results/final/prach.def) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints)/prach.$$mode.sdc PRACH_ROOT=$(CURDIR) \
+	  $(LAYOUT_SCRIPT) flow/handoff_views.tcl || exit 1; \
+	done
+	ls -l $(HANDOFF)
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/results $(BUILD)/stamps $(BUILD)/core_size.mk
@@ -119,11 +220,31 @@ SLOW_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 equivalence: $(BUILD)/results/place/prach.def
-	$(EQUIVALENCE) $(realpath build)/flow/equivalence $(abspath $(BUILD)/results/place/prach.v) $(abspath $(BUILD)/results/synth/stages) \
+	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/equivalence $(abspath $(BUILD)/results/place/prach.v) $(abspath $(BUILD)/results/synth/stages) \
 	  "-G DECIM_MULTIPLIERS=$(DECIM_MULTIPLIERS)" $(SLOW_LIBRARIES) $(abspath $(RTL_SOURCES))
+
+# Show the equivalence check failing on the placed netlist with one gate changed
+.PHONY: equivalence-demo
+equivalence-demo: $(BUILD)/results/place/prach.def
+	THREADS=$(THREADS) bash tools/equivalence_demo.sh $(BUILD)/equivalence_demo $(abspath $(BUILD)/results/place/prach.v) \
+	  $(abspath $(BUILD)/results/synth/stages) "-G DECIM_MULTIPLIERS=$(DECIM_MULTIPLIERS)" $(SLOW_LIBRARIES) $(abspath $(RTL_SOURCES))
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD)/results/place/prach.def
 	signoff run signoff/prach.toml --early $< --out $(BUILD)/signoff_early
 
+# Sign-off of the level, rebuilt from a clean build to GDS, then the
+# project's own checks of the same layout. Sign-off runs at two cores
+# because ASAP7 runs of this size use over 30 GB.
+SIGNOFF_JOBS ?= 2
+signoff:
+	$(MAKE) clean-flow BUILD=$(BUILD)
+	$(MAKE) gds BUILD=$(BUILD)
+	status=0; \
+	signoff run signoff/prach.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=$$?; \
+	$(MAKE) own-checks FINAL_DEF=$(BUILD)/results/final/prach.def FINAL_GDS=$(BUILD)/results/final/prach.gds || status=1; \
+	exit $$status
+
 # The testbench and sign-off targets follow here.
+include tests/tests.mk
+-include checks/checks.mk

@@ -58,9 +58,11 @@ set_input_delay {*}$clk_outside -min 0 $control_inputs
 # Bound the reset inputs by one clk period and drop their hold checks. Both
 # are asserted asynchronously and reach the logic only through a reset
 # synchronizer or its test-mode bypass. The input delays of 0 only give the
-# paths a start, and the bound replaces their budget and setup check.
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+# paths a start, and the bound replaces their budget and setup check. They
+# start at the clock's edge and not at the tree's mean arrival, so that the
+# bound counts from the pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

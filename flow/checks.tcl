@@ -1,11 +1,13 @@
 # Flow checks shared by the stage hooks
 
 # Stop on any endpoint that no constraint times
+# The fast library's note on arcs without tables (STA-1122) comes out when
+# the first report touches those cells, and is no finding.
 proc ::prach_check_constraints {stage} {
   with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
   set findings {}
   foreach line [split $report "\n"] {
-    if {[string trim $line] ne ""} {
+    if {[string trim $line] ne "" && ![string match {\[WARNING STA-1122\]*} $line]} {
       lappend findings $line
     }
   }

@@ -11,12 +11,18 @@ export PLATFORM_DIR = $(PRACH_ROOT)/build/platform/asap7
 export WORK_HOME = $(FLOW_BUILD)/orfs
 export FLOW_VARIANT = base
 
-# Libraries at the slow corner, LVT first
+# Libraries, LVT first
+# Every repair sees the slow and the fast corner, with the memories'
+# typical views in both. CORNER stays WC for the stages that read one.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PRACH_ROOT)/flow/parasitics.tcl
 
 # Netlist and constraints from synthesis
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/results/synth/prach.v
@@ -40,8 +46,12 @@ export PDN_TCL = $(PRACH_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PRACH_ROOT)/flow/check_supply.tcl
 
 # Routing layers
+# Clock nets keep to M4 and above, near the M5 values of the estimates.
+# The floorplan stores the layer settings for every later stage.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(PRACH_ROOT)/flow/global_route.tcl
 
 # Placement
 export PLACE_DENSITY = 0.65
@@ -52,11 +62,10 @@ export POST_RESIZE_TCL = $(PRACH_ROOT)/flow/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PRACH_ROOT)/flow/check_placed.tcl
 export DONT_BUFFER_PORTS = 0
 
-# Clock tree
-# The SDC is read again once the tree stands, so that port delays follow the
-# mean clock arrival.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PRACH_ROOT)/flow/post_cts.tcl
+# Clock tree, routing and finishing
+# Kept in a file of their own, so that a change there does not place the
+# design again.
+include $(PRACH_ROOT)/flow/config_route.mk
 
 # Runs repeat exactly with a fixed thread count and seed
 export NUM_CORES ?= 6

@@ -8,7 +8,6 @@ set core_right [expr {[$core xMax] * $to_um}]
 set core_bottom [expr {[$core yMin] * $to_um}]
 set core_top [expr {[$core yMax] * $to_um}]
 set site_width 0.054
-set row_pitch 0.27
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
 # Sort a list of instances by the last index in their names
@@ -73,10 +72,17 @@ proc snap {value grid} {
 }
 
 # Place one macro and record its keep-out
-proc place {inst x y orient} {
-  global site_width row_pitch core_left core_bottom
-  set x [format %.3f [expr {$core_left + [snap [expr {$x - $core_left}] $site_width]}]]
-  set y [format %.3f [expr {$core_bottom + [snap [expr {$y - $core_bottom}] $row_pitch]}]]
+# The memories' pins sit on M4 tracks only when the macro's origin is on
+# the 0.048 um M4 pitch, so y snaps to that pitch rather than to the rows.
+# Otherwise the router finds no access point on any macro pin (DRT-0073).
+proc place {inst x y orient {on_sites 1}} {
+  global site_width core_left
+  set track_pitch 0.048
+  if {$on_sites} {
+    set x [expr {$core_left + [snap [expr {$x - $core_left}] $site_width]}]
+  }
+  set x [format %.3f $x]
+  set y [format %.3f [snap $y $track_pitch]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   puts [format "macros: %-48s %-10s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
@@ -102,12 +108,12 @@ set channel_boxes {}
 for {set pair 0} {$pair < 5} {incr pair} {
   set left [lindex $row [expr {2 * $pair}]]
   set right [lindex $row [expr {2 * $pair + 1}]]
-  place $left $x $row_y MY
+  place $left $x $row_y MY [expr {$pair == 0}]
   set x [expr {$x + [width_of $left]}]
   lappend channel_boxes [list $x $row_y [expr {$x + $channel}] $core_top]
   set x [expr {$x + $channel}]
   place $right $x $row_y R0
-  set x [expr {$x + [width_of $right]}]
+  set x [expr {[[$right getBBox] xMax] * $to_um}]
 }
 lappend channel_boxes [list $x $row_y [expr {$x + $channel}] $core_top]
 set profile_x [expr {$core_right - [width_of $profile]}]

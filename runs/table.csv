@@ -1,2 +1,10 @@
 run,design,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,record
 flow-01,prach RTL (DECIM_MULTIPLIERS 8),place,19.4,0.0,-3.3,,not run,36090 (synthesis),runs/flow-01-first-rtl.rst
+flow-02a,prach RTL with clock gates (DECIM_MULTIPLIERS 6),cts (memories on the clock port net),-394.6 (scan_en in the flow only),not kept,not kept,,not run,not kept,runs/flow-02-clock-tree.rst
+flow-02b,prach RTL with clock gates (DECIM_MULTIPLIERS 6),cts (walk across gates),-159.8 (rst_n to sample_tready),-159.8,+15.0 (margin met),,not run,not kept,runs/flow-02-clock-tree.rst
+flow-02c,prach RTL with clock gates (DECIM_MULTIPLIERS 6),cts (delay and tap buffers),+2.9,0.0,+15.0 (margin met),,not run,39274 (55.5%),runs/flow-02-clock-tree.rst
+flow-03a,prach RTL with clock gates (DECIM_MULTIPLIERS 6),global route (DRT-0073 on 3284 memory pins),,,,,,,runs/flow-03-first-route.rst
+flow-03b,prach RTL with clock gates (DECIM_MULTIPLIERS 6),detailed route,not kept,not kept,not kept,149 edges listed,113,not kept,runs/flow-03-first-route.rst
+flow-03c,prach RTL with clock gates (DECIM_MULTIPLIERS 6),detailed route,not kept,not kept,not kept,153 edges listed,6,not kept,runs/flow-03-first-route.rst
+flow-03d,prach RTL with clock gates (DECIM_MULTIPLIERS 6),GDS,+16.2 (SS extracted),0.0,+10.0 (FF extracted),not kept,3,not kept,runs/flow-03-first-route.rst
+flow-03e,prach RTL with clock gates (DECIM_MULTIPLIERS 6),GDS,+15.8 (SS extracted),0.0,+8.2 (FF extracted),146 edges listed,0,39274 (56%),runs/flow-03-first-route.rst

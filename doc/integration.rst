@@ -1,0 +1,202 @@
+Integration
+===========
+
+The ``prach`` block is a hard macro of 340.632 um by 214.650 um on ASAP7,
+with its core inset 2.16 um on every side. You place six copies in the
+baseband SoC, one for each sector-carrier, each with its south edge towards
+the stream fabric. This page gives what you need to place, connect, power
+and time one copy. :doc:`interface` gives what the ports do.
+
+Pins
+----
+
+Signal pins stand on the south and west edges only. The north and east
+edges have none, because the memory row and the delay-line column fill
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 64
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Pins, in order
+   * - South
+     - M5
+     - 1.019
+     - West to east: ``sample_tdata[0]`` to ``sample_tdata[255]``,
+       ``sample_tvalid``, ``sample_tready``, ``strobe_subframe``,
+       ``strobe_slot``, ``report_tvalid``, ``report_tready``,
+       ``report_tlast``, ``report_tdata[0]`` to ``report_tdata[63]``
+   * - West
+     - M4
+     - 1.057
+     - North to south: ``reg_req``, ``reg_write``, ``reg_addr[0]`` to
+       ``reg_addr[15]``, ``reg_wdata[0]`` to ``reg_wdata[31]``,
+       ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]``, ``reg_clk``,
+       ``reg_rst_n``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[11]``, ``scan_out[0]`` to
+       ``scan_out[11]``
+
+The 327 south pins have their centres from x = 4.14 um to x = 336.49 um.
+This is the stream fabric's order (stream 0 westmost, I before Q, LSB
+first), so the fabric's wires reach the block without crossing. The 113
+west pins have their centres from y = 124.48 um down to y = 6.16 um, below
+the memory row. The abstract keeps both orders, and the layout check of the
+flow fails if a south pin leaves its place.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Registers
+   * - ``clk``
+     - 904.224 ps
+     - 27 ps and 8 ps
+     - Datapath, scheduler, strobes and both streams
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 300 ps and 10 ps
+     - Register port and register file
+
+Each clock enters at its west pin and has its own tree inside the block. The
+memories' clock pins hang on the register tree beside their pins, so the
+memories are clocked with the registers that read them. The insertion delay
+below is the latest rising arrival at the register clock pins, measured on
+the routed layout with extracted parasitics by ``make clock-report``. Use
+the mean when you balance the top-level tree against the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum (ps)
+     - Mean (ps)
+     - Maximum (ps)
+   * - ``clk``
+     - SS
+     - 300.4
+     - 316.4
+     - 342.1
+   * - ``clk``
+     - TT
+     - 225.3
+     - 237.8
+     - 258.0
+   * - ``clk``
+     - FF
+     - 182.4
+     - 194.3
+     - 211.9
+
+Both resets are active low and asynchronous at the pins. Each is taken
+through its own three-flop synchronizer, so you can assert and release them
+at any time. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
+``reg_rst_n`` for at least 4 ``reg_clk`` cycles. In test mode
+(``test_mode`` high) the synchronizers are bypassed and the tester drives
+both resets directly.
+
+Constraints
+-----------
+
+The constraints stand in ``constraints/``, one file for each mode, both
+sourcing ``prach.common.sdc``. Port delays count from the mean clock
+arrival at the block's registers, so you give each budget as the time left
+outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk`` period
+     - 904.224 ps
+     - 10 ns
+   * - ``reg_clk`` period
+     - 10 ns
+     - 10 ns
+   * - Input delay, samples, strobes and ``report_tready``
+     - 407 ps
+     - 4.0 ns
+   * - Output delay, reports and ``sample_tready``
+     - 452 ps
+     - 4.0 ns
+   * - Input and output delay, register port
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_en`` and ``test_mode``
+     - held at 0
+     - held at 1
+   * - Driving cell and load at every port
+     - BUFx2_ASAP7_75t_R, 5 fF
+     - BUFx2_ASAP7_75t_R, 5 fF
+
+Both modes derate cells and wires by 5% early and late, and the memories by
+10%, since they have a typical view only. The resets and every crossing
+between ``clk`` and ``reg_clk`` are bounded by one ``clk`` period with
+``set_max_delay -ignore_clock_latency`` and have no hold check. The reset
+inputs count from the clock edge, not from the mean arrival, because only
+that bound applies to them.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.63 V at the slow corner, and ground
+``VSS``. Its power pins are the M9 straps, 0.8 um wide and running the full
+core height. ``VDD`` straps are centred at x = 6.21 um + 5.4 um n, and
+``VSS`` straps at x = 3.51 um + 5.4 um n. M8 straps of 0.4 um every 21.6 um
+join them to the rails, which run on M1 and M2 in every row. There is no
+supply metal on M3 to M7, and no signal on M8 or M9.
+
+Feed both nets from above, at many points along the M9 straps. The static
+drop analysis of the sign-off assumes bumps of 16 um on a 50 um grid for
+each net, the ``VSS`` grid offset by half a pitch in both directions, each
+feeding the straps under it (``flow/power_sources.py`` writes these points).
+A coarser feed, or one at the straps' ends only, gives a larger drop. The
+3% drop limit applies to the block and the SoC grid together, so the share
+left to the SoC is 3% less the block's figure in the sign-off report.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed layout of
+``build/flow`` into ``build/handoff/``. ``make gds`` builds the layout and
+the GDS alone, into ``build/flow/results/final/``. Nothing built is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``prach.gds``
+     - Layout, merged with the standard cells of the build-time platform
+       copy, which has no 256x256 memory view. The memories are black boxes.
+       Pin shapes are on datatype 251 and on the drawing datatype 0
+   * - ``prach.lef``
+     - Abstract with the pins where the layout has them, so it keeps the
+       south order above
+   * - ``prach.v``
+     - Final netlist, scan chains stitched, without fill and taps
+   * - ``prach_SS.lib``, ``prach_TT.lib``, ``prach_FF.lib``
+     - Timing views, each written in a session of its own corner, from
+       the functional constraints without the driving cell
+   * - ``prach_SS.spef``, ``prach_TT.spef``, ``prach_FF.spef``
+     - Extracted parasitics at each corner. The platform has one set of
+       extraction rules, so the three files differ only in their headers
+   * - ``prach.func.sdc``, ``prach.shift.sdc``
+     - Constraints of each mode as timed on the routed layout, with the
+       reference pins of the port delays resolved
+
+The timing views leave out the driving cell of the clock ports, because a
+model counts it into every arc. Time the top with the block's views at one
+corner a session, since a session with several corners gives every view the
+slow corner's clock-to-output.

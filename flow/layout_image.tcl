@@ -1,0 +1,18 @@
+# Picture of the routed layout
+
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Draw cells, macros and signal wires, without the supply mesh and fill
+set options {}
+foreach {control value} {Nets/Power false Nets/Ground false {Misc/Scale bar} true} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)

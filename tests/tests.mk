@@ -1,0 +1,27 @@
+# Verification and continuous-integration targets
+
+SIGNOFF_CONFIG := signoff/prach.toml
+CI_OUT := build/ci
+CI_THREADS ?= 8
+
+.PHONY: ci function bench unit
+
+# Bench on the RTL through the sign-off command, with its lock and design checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/bench
+
+# Bench, coverage, mutants and the workload goals
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(CI_THREADS) --out $(CI_OUT)/function
+
+# Unit tests of each unit against its model
+unit:
+	python3 tests/unit/transform/run.py
+	python3 tests/unit/correlation/run.py
+	bash tests/unit/memory/run.sh
+	python3 tests/unit/frontend/run.py $(DECIM_MULTIPLIERS)
+	bash tests/unit/control/run.sh
+
+# Everything that continuous integration runs, in order of cost
+ci: check-withdrawn-demo function unit place timing check-withdrawn check-layout check-layout-demo equivalence early
+	@echo "ci: every step passed"
