@@ -179,6 +179,8 @@ def table_rtl():
         "  output logic [15:0] sine",
         ");",
         "",
+        "  logic [7:0] entry;",
+        "",
         "  localparam logic [15:0] COSINE [129] = '{",
     ]
     for i, value in enumerate(COSINE_TABLE):
@@ -191,9 +193,13 @@ def table_rtl():
     lines.append("  };")
     lines += [
         "",
+        "  // Read entry 128 for every index with bit 7 set, so that no read",
+        "  // passes the end of the tables; only 128 itself is reachable there.",
+        "  assign entry = index[7] ? 8'd128 : index;",
+        "",
         "  always_ff @(posedge clk) begin",
-        "    cosine <= COSINE[index];",
-        "    sine <= SINE[index];",
+        "    cosine <= COSINE[entry];",
+        "    sine <= SINE[entry];",
         "  end",
         "",
         "endmodule",

@@ -290,7 +290,8 @@ module prach_detector_scan
   logic [63:0] word;
 
   assign start_lanes = state == SETUP && walk_done;
-  assign word = words[word_read];
+  // Select the three queue entries by value, so that no read passes the end
+  assign word = word_read == 2'd2 ? words[2] : word_read == 2'd1 ? words[1] : words[0];
   assign lanes_idle = out_valid == 4'd0;
   assign step = word_count != 2'd0 && lane_ready == 4'hF;
 

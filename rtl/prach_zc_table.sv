@@ -8,6 +8,8 @@ module prach_zc_table (
   output logic [15:0] sine
 );
 
+  logic [7:0] entry;
+
   localparam logic [15:0] COSINE [129] = '{
     16'd32768,
     16'd32767,
@@ -272,9 +274,13 @@ module prach_zc_table (
     16'd23170
   };
 
+  // Read entry 128 for every index with bit 7 set, so that no read
+  // passes the end of the tables; only 128 itself is reachable there.
+  assign entry = index[7] ? 8'd128 : index;
+
   always_ff @(posedge clk) begin
-    cosine <= COSINE[index];
-    sine <= SINE[index];
+    cosine <= COSINE[entry];
+    sine <= SINE[entry];
   end
 
 endmodule
