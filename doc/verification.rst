@@ -67,9 +67,11 @@ Stimulus
 
 The sample driver offers one beat every 36 ``clk`` cycles and holds a beat
 that is not taken, as AXI4-Stream requires. It also offers a beat in the
-first cycle after every ``clk`` reset ends. ``strobe_subframe`` and
-``strobe_slot`` rise together with the beat that opens a subframe, every
-30,720 beats from the case's first strobe.
+first cycle after every ``clk`` reset ends. ``strobe_subframe`` rises
+with the beat that opens a subframe, every 30,720 beats from the case's
+first strobe. ``strobe_slot`` rises with the same beat, or a fixed number
+of beats later where the case gives a slot offset (1,517 beats in
+``spacing``), so that a slot can open apart from its subframe.
 
 Each beat is a sum of bursts plus noise. A burst is a window onto a periodic
 table of complex 16-bit values with a complex gain for each antenna stream,
@@ -136,7 +138,13 @@ The bench checks these rules in every run.
        four-state simulator)
 
 Packets are compared in order within each technology, so NR packets may
-come between the packets of an LTE job, but never inside one. A ``clk``
+come between the packets of an LTE job, but never inside one. An occasion
+that overruns while a job of its technology runs is counted in one header
+of that job or a later one, because the interface specification does not
+say when a header is formed. For such a job the bench compares the headers
+without their OVERRUNS field, fails a header taken before the overrunning
+occasion's start beat that counts it, and checks at the end that the
+headers together count exactly the expected overruns. A ``clk``
 reset drops the packets that the abandoned jobs still owed, and a packet
 that the reset cut short is discarded when the abort beat comes.
 
@@ -184,19 +192,24 @@ Runs
        A commit during the LTE capture changes every setting of both
        technologies (roots, thresholds, windows, oscillator steps, ratios,
        repetitions) and must change neither occasion of the running slot. A
-       commit during the LTE job applies from the next slot, whose NR
-       occasion runs on a new allocation, roots and repetitions after the
-       LTE job (a 256-point job after a 1,024-point one). The occasions are
-       in subframe 9 of frame 1,023, so the last headers carry frame 0,
-       subframe 0
+       commit during the LTE job applies from the next subframe and slot,
+       whose NR occasion runs on a new allocation, roots and repetitions
+       (a 256-point job after a 1,024-point one). In that subframe both
+       ``LTE_START`` and ``NR_START`` are 0. The LTE occasion finds the store
+       held, because 16 roots take at least 139,264 engine cycles after the
+       last sample, so one header of the running LTE job counts the overrun
+       and ``LTE_OVERRUNS`` reads 1. The occasions are in subframe 9 of frame
+       1,023, so the last headers carry frame 0, subframe 0
      - R5, R7, R8, R9
-     - Configuration per occasion, shared engine
+     - Configuration per occasion, shared engine, overrun reporting
    * - ``fullscale``
      - Full-scale LTE input clipped at the 16-bit limits, beside a tone at
        +855 kHz from the PRACH centre at half scale, with the largest
-       window (one window of 1,024 points). A full-scale NR occasion of 12
-       repetitions (format B4) with the smallest window, captured while LTE
-       captures
+       window (one window of 1,024 points). An NR occasion of 12
+       repetitions (format B4) at twice full scale, clipped hard, with the
+       smallest window, captured while LTE captures. ``NR_START`` is 1,139,
+       three beats off the decimated grid, so the resampler interpolates
+       between clipped samples and its output saturates
      - R2, R6
      - Carrier extraction and resampling, overflow
    * - ``overrun``
@@ -204,12 +217,17 @@ Runs
        accumulator held and is not captured, so the first header after it
        (root 0 of occasion 0) has OVERRUNS 1, ``NR_OVERRUNS`` reads 1 and
        ``NR_OCCASIONS`` 2. LTE is enabled for even frames in an odd frame
-       and must not start. Largest NR window
+       and must not start. Largest NR window. ``report_tready`` is low for
+       600 beats during the last job, whose first four packets (three
+       headers alone, then a header and one detection) fill the report
+       port and its queue, so that the next root's header waits for room
      - R4
      - Occasion memories, overrun reporting
    * - ``spacing``
      - Three NR occasions exactly 700 beats apart, the specified minimum
-       spacing, all captured, with a resampling ratio of 1 + 2^-14
+       spacing, all captured, with a resampling ratio of 1 + 2^-14. The
+       slot strobe comes 1,517 beats after the subframe strobe, and the
+       occasions count from it and take the subframe's number
      - R4
      - Resampler, NR occasion spacing
    * - ``backpressure``
@@ -228,9 +246,12 @@ Runs
        a read, of a write and of a commit, each followed by a commit that
        must complete. Both resets together. A third occasion of the slot
        after the ``clk`` reset must not be captured. After the frame number
-       is loaded again, the next slot's occasion must report normally.
-       Every reset is at its minimum length and is followed by a register
-       access and a sample beat in the first cycle out of reset
+       is loaded again, the next slot's first occasion must report normally.
+       ``rst_n`` alone then falls halfway through the capture of that slot's
+       second occasion, which must give no packet. After one more load of
+       the frame number, the occasion of the slot after it must report
+       normally. Every reset is at its minimum length and is followed by a
+       register access and a sample beat in the first cycle out of reset
      - R10, R12
      - Resets, crossings, frame numbering
    * - ``registers``
@@ -279,12 +300,27 @@ Known gaps
   replay of a reset-valued committed set counts as a configuration.
 * Whether ``rst_n`` clears the status counters is not specified, so the
   ``resets`` run reads no counter after a ``clk`` reset.
-* ``LTE_OVERRUNS`` is only seen at 0. An LTE overrun needs two subframes,
-  and the overrun would land in a header of the running LTE job at a time
-  that the specification leaves open.
+* The header that counts an overrun during a running job is not fixed,
+  only that exactly one header of the job or a later one counts it.
 * A COMMIT written while ``COMMIT_BUSY`` is set is not tested, because the
   bench cannot make sure that the bit is still set when the write arrives.
 * Resets fall in each cycle of a commit and of the replay, but they meet
   the status snapshot crossing only by chance.
 * Both resets together are applied at one phase only, besides the start of
   every run.
+* Occasions of one slot that overlap (``NR_PERIOD`` below R x 2,048 beats),
+  and an occasion that is still running at the next slot's beat 0, are not
+  tested. The interface specification does not say whether an occasion
+  that starts while the overrun occasion before it is still being received
+  is captured, so a run cannot know which packets to expect. Only there
+  can a capture start while the resampler is near the start of another
+  occasion's grid.
+* ``scan_en`` and ``test_mode`` are held low in every run, so the branches
+  that only scan shift reaches, such as a clock gate opened by ``scan_en``
+  alone, are not covered.
+* Three changes that the mutant check draws cannot be seen at the ports,
+  so no run catches them: a lost reset of the mixer's output valid, whose
+  source stage is itself reset, a reset value of 1 for the NR capture flag,
+  which every capture start clears before the first NR sample arrives, and
+  an inverted quarter end in the top scan lane, whose remainder no later
+  window uses.

@@ -20,6 +20,7 @@ module prach_tb;
   localparam int OP_DEADLINE    = 12;
   localparam int OP_CHAIN       = 13;
   localparam int OP_WAIT_PACKETS = 15;
+  localparam int OP_OVERRUN_SUM = 16;
 
   // Report receiver modes
   localparam int READY_HIGH   = 0;
@@ -39,6 +40,7 @@ module prach_tb;
   localparam int SUBFRAME_BEATS = 30720;
   localparam int BEAT_CYCLES  = 36;
   localparam int MAX_DETECTIONS = 64;
+  localparam int INFO_HEADER  = 32;
 
   // Ports
   logic         clk;
@@ -116,6 +118,7 @@ module prach_tb;
 
   // Stream description
   int unsigned first_strobe_beat;
+  int unsigned slot_offset;
   int unsigned check_beats;
   logic [31:0] check_expected;
   longint unsigned watchdog_cycles;
@@ -136,6 +139,7 @@ module prach_tb;
   int    packet_next  [2];
   int    epoch;
   int    packets_received;
+  int    overrun_sum [2];
 
   // Latency measurements
   int    measured_count;
@@ -174,6 +178,7 @@ module prach_tb;
   bit    abort_due;
   bit    in_packet;
   logic [63:0] got_header;
+  int unsigned header_beat;
   logic [63:0] got_detection [MAX_DETECTIONS];
   int    got_count;
   bit    wait_seen;
@@ -271,6 +276,10 @@ module prach_tb;
     abort_due = 1'b1;
     in_packet = 1'b0;
     got_header = '0;
+    header_beat = 0;
+    overrun_sum[0] = 0;
+    overrun_sum[1] = 0;
+    slot_offset = 0;
     got_count = 0;
     wait_seen = 1'b0;
     wait_data = '0;
@@ -423,6 +432,8 @@ module prach_tb;
       sample_pending = 1'b1;
       if (index >= first_strobe_beat && (index - first_strobe_beat) % SUBFRAME_BEATS == 0) begin
         strobe_subframe <= 1'b1;
+      end
+      if (index >= first_strobe_beat + slot_offset && (index - first_strobe_beat - slot_offset) % SUBFRAME_BEATS == 0) begin
         strobe_slot <= 1'b1;
       end
     end else if (taken) begin
@@ -570,6 +581,7 @@ module prach_tb;
         return;
       end
       got_header = data;
+      header_beat = beats_taken;
       got_count = 0;
       in_packet = 1'b1;
     end else begin
@@ -612,7 +624,22 @@ module prach_tb;
     head = expect_memory[line];
     count = int'(head[115:108]);
     packet_next[tech] = packet_next[tech] + 1;
-    if (got_header !== head[63:0]) begin
+
+    // Take an overrun that falls during a job in any later header of the
+    // technology, because when a header is formed is left open. A header
+    // sent before the occasion's start beat was taken cannot count it.
+    if (head[105]) begin
+      if ({got_header[63:60], got_header[55:0]} !== {head[63:60], head[55:0]}) begin
+        fail($sformatf("%s header %h, expected %h apart from OVERRUNS", name, got_header, head[63:0]));
+        return;
+      end
+      if (header_beat <= head[95:64] && got_header[59:56] != 0) begin
+        fail($sformatf("%s header %h taken at beat %0d counts an overrun of the occasion at beat %0d",
+                       name, got_header, header_beat, head[95:64]));
+        return;
+      end
+      overrun_sum[tech] = overrun_sum[tech] + int'(got_header[59:56]);
+    end else if (got_header !== head[63:0]) begin
       fail($sformatf("%s header %h, expected %h", name, got_header, head[63:0]));
       return;
     end
@@ -899,6 +926,7 @@ module prach_tb;
       fail($sformatf("%s/info.hex is missing or damaged", case_folder));
     end
     first_strobe_beat = info[1];
+    slot_offset = info[16];
     check_beats = info[2];
     check_expected = info[3];
     watchdog_cycles = longint'(info[4]);
@@ -909,7 +937,7 @@ module prach_tb;
       noise_state[s] = info[8 + s];
     end
     for (b = 0; b < burst_count; b++) begin
-      word = 16 + 16 * b;
+      word = INFO_HEADER + 16 * b;
       burst_start[b] = info[word];
       burst_length[b] = info[word + 1];
       burst_base[b] = info[word + 2];
@@ -938,8 +966,8 @@ module prach_tb;
         end
       end
     end
-    $display("case %s: %0d bursts, %0d LTE and %0d NR packets expected, first strobe at beat %0d",
-             test_name, burst_count, packet_count[0], packet_count[1], first_strobe_beat);
+    $display("case %s: %0d bursts, %0d LTE and %0d NR packets expected, first strobe at beat %0d, slots %0d beats later",
+             test_name, burst_count, packet_count[0], packet_count[1], first_strobe_beat, slot_offset);
   endtask
 
   // Script
@@ -1048,6 +1076,14 @@ module prach_tb;
           if (packet_next[int'(b)] < int'(c)) begin
             fail($sformatf("only %0d packets of technology %0d by beat %0d, expected %0d%s",
                            packet_next[int'(b)], b, a, c, next_expected()));
+          end
+        end
+        OP_OVERRUN_SUM: begin
+          if (overrun_sum[int'(b)] != int'(c)) begin
+            fail($sformatf("%s headers with a free OVERRUNS field count %0d overruns, expected %0d",
+                           b != 0 ? "NR" : "LTE", overrun_sum[int'(b)], c));
+          end else begin
+            $display("report: %s headers count the %0d overruns of the running job", b != 0 ? "NR" : "LTE", c);
           end
         end
         OP_DEADLINE: begin

@@ -16,6 +16,7 @@ OP_EXPECT_DONE = 11
 OP_DEADLINE = 12
 OP_CHAIN = 13
 OP_WAIT_PACKETS = 15
+OP_OVERRUN_SUM = 16
 
 READY_HIGH = 0
 READY_TOGGLE = 1
@@ -147,6 +148,9 @@ class Script:
     def wait_packets(self, tech, count, typical, deadline):
         self.op(OP_WAIT_PACKETS, deadline, tech, count)
         self.beat = max(self.beat, typical)
+
+    def overrun_sum(self, tech, total):
+        self.op(OP_OVERRUN_SUM, 0, tech, total)
 
     def chain(self, on):
         self.op(OP_CHAIN, 1 if on else 0)

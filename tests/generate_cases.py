@@ -34,6 +34,9 @@ NR_OTHER_CENTRE_HZ = 4500000.0
 # Beats of stream after an occasion's last sample that the model needs
 LOOKAHEAD_BEATS = 600
 
+# Words of info.hex ahead of the bursts
+INFO_HEADER = 32
+
 # Beats after an occasion's last sample by which its job normally ends (the
 # latency bounds), and by which the bench gives up on its packets
 JOB_BEATS = {0: 4200, 1: 700}
@@ -90,9 +93,10 @@ def off(config):
 class Case:
     """One testbench run: its stream, script, occasions and expected packets."""
 
-    def __init__(self, name, seed, noise_shift=6, first_strobe=None):
+    def __init__(self, name, seed, noise_shift=6, first_strobe=None, slot_offset=0):
         self.name = name
         self.seed = seed
+        self.slot_offset = slot_offset
         self.stream = sig.Stream(noise_shift, seed)
         self.script = cs.Script()
         self.first_strobe = first_strobe
@@ -106,6 +110,10 @@ class Case:
 
     def strobe(self, index):
         return self.first_strobe + sig.SUBFRAME_BEATS * index
+
+    def slot(self, index):
+        """Beat 0 of the slot that follows subframe strobe index."""
+        return self.strobe(index) + self.slot_offset
 
     def numbers(self, index):
         """Frame and subframe of strobe index, counted from the loaded number."""
@@ -132,9 +140,14 @@ class Case:
 
     # Occasions
 
-    def occasion(self, tech, strobe_index, config, k=0, epoch=0, overruns=0, measure=False):
-        """A captured occasion whose packets the bench must see."""
-        strobe = self.strobe(strobe_index)
+    def occasion(self, tech, strobe_index, config, k=0, epoch=0, overruns=0, measure=False, overrun_beat=None):
+        """A captured occasion whose packets the bench must see.
+
+        overrun_beat is the start of an occasion of the same technology that
+        overruns while this job runs. Its headers then carry that overrun
+        between them, in any header sent after that beat.
+        """
+        strobe = self.strobe(strobe_index) if tech == LTE else self.slot(strobe_index)
         if tech == LTE:
             start = strobe + config["start"]
             length = 1024 * 24
@@ -145,7 +158,7 @@ class Case:
         occasion = {
             "tech": tech, "strobe": strobe, "config": copy.deepcopy(config), "k": k,
             "start": start, "last": start + length - 1, "epoch": epoch, "overruns": overruns,
-            "measure": measure, "frame": frame, "subframe": subframe,
+            "measure": measure, "frame": frame, "subframe": subframe, "overrun_beat": overrun_beat,
         }
         self.occasions.append(occasion)
         return occasion
@@ -163,7 +176,7 @@ class Case:
         values = sig.preamble_table(u, shift, sig.NR_LENGTH, sig.NR_PERIOD, centre, sig.NR_SPACING)
         self.ue_seed += 1
         cp = config["cp"]
-        start = self.strobe(strobe_index) + config["start"] + k * config["period"] - cp + delay
+        start = self.slot(strobe_index) + config["start"] + k * config["period"] - cp + delay
         self.stream.burst("nr_%d_%d_%d" % (u, shift, int(centre)), values, start,
                           cp + config["repetitions"] * sig.NR_PERIOD, -cp, sig.gains(amplitude, self.ue_seed))
 
@@ -242,10 +255,14 @@ class Case:
                 measure = 1 if occasion["tech"] == LTE else 2
             tag = (1 << 60) | (occasion["epoch"] << 52) | (len(beats_list) << 44) | (measure << 42) \
                 | (occasion["last"] if measure else 0)
+            if occasion["overrun_beat"] is not None:
+                if measure:
+                    raise ValueError("a measured job cannot also carry an overrun")
+                tag |= (1 << 41) | occasion["overrun_beat"]
             expect_lines.append("%016x%016x" % (tag, header))
             for beat in beats_list:
                 expect_lines.append("%016x%016x" % (2 << 60, beat))
-        info = [0] * 16
+        info = [0] * INFO_HEADER
         info[0] = cs.ID_VALUE
         info[1] = self.first_strobe
         checked = max([o["last"] for o in self.occasions] + [self.first_strobe]) + 100
@@ -256,6 +273,7 @@ class Case:
         info[6] = len(self.stream.bursts)
         info[7] = len(expect_lines)
         info[8:16] = self.stream.seeds
+        info[16] = self.slot_offset
         for b in self.stream.bursts:
             words = [b["start"], b["length"], b["base"], b["period"], b["offset"]]
             words += [((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF) for i, q in b["gain"]]
@@ -339,7 +357,7 @@ def case_preempt():
                      roots=[11, 120, 3, 77], cp=sig.NR_CP["A1"])
     case.prologue({"lte": lte_a, "nr": nr_a}, (1023, 9))
     s0 = case.strobe(0)
-    lte_occasion = case.occasion(LTE, 0, lte_a)
+    lte_occasion = case.occasion(LTE, 0, lte_a, overrun_beat=case.strobe(1))
     case.occasion(NR, 0, nr_a, k=0)
     case.occasion(NR, 0, nr_a, k=1)
     case.lte_user(0, 420, 0, 24, 0.25)
@@ -356,9 +374,12 @@ def case_preempt():
                      threshold=fp16(2.0), window=512, shifts=64)
     case.commit({"lte": lte_b, "nr": nr_b}, s0 + 10000)
 
-    # Commit C during the LTE job applies from subframe 1
-    lte_c = lte_config(enable=False, roots=[3], subframes=0x201)
-    nr_c = nr_config(slots=0x001, repetitions=2, occasions=1, start=100, roots=[66, 67, 1],
+    # Commit C during the LTE job applies from subframe 0 of frame 0. Its LTE
+    # occasion starts at beat 0 and overruns, because the subframe 9 job
+    # needs at least 139,264 engine cycles after its last sample and still
+    # holds the store. Its NR occasion also starts at beat 0.
+    lte_c = lte_config(roots=[3], subframes=0x001, start=0)
+    nr_c = nr_config(slots=0x001, repetitions=2, occasions=1, start=0, roots=[66, 67, 1],
                      nco_step=sig.nco_step(NR_OTHER_CENTRE_HZ), threshold=fp16(6.0),
                      window=window_code(23 * 256 / 139), shifts=6)
     case.commit({"lte": lte_c, "nr": nr_c}, lte_occasion["last"] + 1300, before=case.strobe(1) - 100)
@@ -366,7 +387,9 @@ def case_preempt():
     case.occasion(NR, 1, nr_c)
     case.nr_user(1, nr_c, 0, 66, 23, 40, 0.3, centre=NR_OTHER_CENTRE_HZ)
     case.nr_user(1, nr_c, 0, 1, 46, 8, 0.3, centre=NR_OTHER_CENTRE_HZ)
-    case.finish((1, 3, 16 + 4 + 4 + 3, 0, 0))
+    case.script.expect_done(*case.done_beats())
+    case.script.overrun_sum(LTE, 1)
+    case.finish((1, 3, 16 + 4 + 4 + 3, 1, 0))
     return case
 
 
@@ -374,14 +397,17 @@ def case_fullscale():
     """Full-scale LTE beside a strong tone, and NR at 12 repetitions, back to back."""
     case = Case("fullscale", 3)
     lte = lte_config(roots=[838, 129], window=0x3FFFF, shifts=1, threshold=fp16(8.0), subframes=0x200)
-    nr = nr_config(slots=0x200, repetitions=12, start=1136, cp=sig.NR_CP["B4"], window=512, shifts=64,
+
+    # Start NR 3 beats off its decimated grid and clip it hard, so that the
+    # interpolator overshoots the 16-bit limits between clipped samples
+    nr = nr_config(slots=0x200, repetitions=12, start=1139, cp=sig.NR_CP["B4"], window=512, shifts=64,
                    threshold=fp16(16.0), roots=[138, 1, 69, 70, 2, 137, 25, 114])
     case.prologue({"lte": lte, "nr": nr}, (1023, 9))
     s0 = case.strobe(0)
     case.occasion(NR, 0, nr)
     case.occasion(LTE, 0, lte)
     case.lte_user(0, 838, 10, 0, 1.0)
-    case.nr_user(0, nr, 0, 138, 5, 16, 1.0)
+    case.nr_user(0, nr, 0, 138, 5, 16, 2.0)
     case.tone(LTE_CENTRE_HZ + 855000, s0, sig.LTE_CP + sig.LTE_PERIOD + 600, 0.5)
     case.finish((1, 1, 10, 0, 0))
     return case
@@ -397,17 +423,27 @@ def case_overrun():
     lte = lte_config(even_frames=True, subframes=0x010)
     case.prologue({"lte": lte, "nr": nr}, (77, 4))
     case.occasion(NR, 0, nr, k=0, overruns=1)
-    case.occasion(NR, 0, nr, k=2)
+    last = case.occasion(NR, 0, nr, k=2)
     case.nr_user(0, nr, 0, 100, 0, 40, 0.3)
     case.nr_user(0, nr, 1, 12, 0, 40, 0.3)
-    case.nr_user(0, nr, 2, 52, 0, 80, 0.3)
+    case.nr_user(0, nr, 2, 99, 0, 80, 0.3)
+
+    # Hold report_tready low through the last job. Roots 0 to 2 send a
+    # header alone and root 3 a header and one detection, five beats that
+    # fill the port register and the report queue, so that the header of
+    # root 4 has to wait for room.
+    case.script.wait_beat(last["last"])
+    case.script.ready(cs.READY_LOW)
+    case.script.wait_beat(last["last"] + 600)
+    case.script.ready(cs.READY_HIGH)
+    case.extra_beats = 600
     case.finish((0, 2, 16, 0, 1))
     return case
 
 
 def case_spacing():
     """NR occasions exactly the minimum spacing apart, with a resampling ratio off 1."""
-    case = Case("spacing", 5)
+    case = Case("spacing", 5, slot_offset=1517)
     nr = nr_config(repetitions=1, occasions=3, start=300, period=2048 + 700, cp=sig.NR_CP["A1"],
                    ratio=cs.RATIO_ONE + 0x10000, slots=0x3FF)
     case.prologue({"lte": off(lte_config()), "nr": nr}, (200, 7))
@@ -521,14 +557,29 @@ def case_resets():
     case.script.wait_reg(100)
     case.script.read("STATUS", 0, cs.STATUS_TIMING_VALID)
 
-    # Reload; only slot 1's first occasion follows
-    final = nr_config(slots=0x010, repetitions=1, occasions=1, start=300, window=512, shifts=64,
+    # Load the frame number again for slot 1, whose first occasion reports normally
+    final = nr_config(slots=0x030, repetitions=1, occasions=2, start=300, period=4000, window=512, shifts=64,
                       threshold=fp16(4.0), cp=sig.NR_CP["A1"], roots=[37, 2, 90, 91])
     reload_beat = max(case.script.beat + 50, s0 + 8300 + 2048 + 600)
     case.commit({"lte": lte, "nr": final}, reload_beat, frame=(600, 4), before=case.strobe(1) - 100)
     case.frame = (600, 3)
-    case.occasion(NR, 1, final, epoch=epoch)
+    reported = case.occasion(NR, 1, final, epoch=epoch)
     case.nr_user(1, final, 0, 90, 0, 24, 0.3)
+    case.script.wait_packets(NR, 12, reported["last"] + JOB_BEATS[NR], reported["last"] + DEADLINE_BEATS[NR])
+
+    # Reset the clk domain alone halfway through the second occasion's
+    # capture, which must leave nothing behind
+    case.nr_user(1, final, 1, 37, 20, 8, 0.3)
+    case.script.wait_beat(case.slot(1) + final["start"] + final["period"] + 1024)
+    case.script.reset(cs.RESET_CLK)
+    epoch += 1
+
+    # Load the frame number once more, so that the next slot's occasion reports
+    last = nr_config(slots=0x020, repetitions=1, occasions=1, start=300, window=512, shifts=64,
+                     threshold=fp16(4.0), cp=sig.NR_CP["A1"], roots=[37, 2, 90, 91])
+    case.commit({"lte": lte, "nr": last}, case.script.beat + 50, frame=(600, 5), before=case.strobe(2) - 100)
+    case.occasion(NR, 2, last, epoch=epoch)
+    case.nr_user(2, last, 0, 2, 30, 16, 0.3)
     case.finish(None)
     return case
 
