@@ -177,7 +177,10 @@ set, ``NR_ENABLE`` set and the slot's bit set in ``NR_SLOTS``. Occasion k of
 the slot, for k from 0 to ``NR_REPEAT.OCCASIONS`` - 1, starts at beat
 ``NR_START`` + k x ``NR_PERIOD``. It is R repetitions of the 256-sample
 sequence at 3.84 Msps, R being ``NR_REPEAT.REPETITIONS``, so it spans
-R x 2,048 beats. The block sums the repetitions.
+R x 2,048 beats. The block sums the repetitions. The occasions of one slot
+must not overlap, so ``NR_PERIOD`` must be at least R x 2,048 when
+``NR_REPEAT.OCCASIONS`` is more than 1. With a shorter period the reports of
+the slot's later occasions are not defined.
 
 The block decides whether a subframe or slot holds an occasion at its beat
 0, with the configuration committed by then, and takes a copy of that
@@ -257,7 +260,9 @@ Bits 63 and 62 give the kind of beat.
    * - 59:56
      - OVERRUNS
      - Occasions of this technology not captured between the forming of its
-       previous header and of this one, saturating at 15
+       previous header and of this one, saturating at 15. A root's header is
+       formed when the scheduler hands the root to the detector, just before
+       the engine starts the root's inverse transforms
    * - 55:46
      - FRAME
      - System frame number of the occasion's subframe or slot
