@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/prach.toml
 CI_OUT := build/ci
 CI_THREADS ?= 8
 
-.PHONY: ci function bench unit
+.PHONY: ci ci-function ci-layout function bench unit
 
 # Bench on the RTL through the sign-off command, with its lock and design checks
 bench:
@@ -22,6 +22,20 @@ unit:
 	python3 tests/unit/frontend/run.py $(DECIM_MULTIPLIERS)
 	bash tests/unit/control/run.sh
 
-# Everything that continuous integration runs, in order of cost
-ci: check-withdrawn-demo function unit place timing check-withdrawn check-layout check-layout-demo equivalence early
+# Everything that continuous integration runs, in two chains side by side:
+# the function checks and unit tests, and the layout through placement with
+# its checks
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	@echo "ci: every step passed"
+
+ci-function:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory unit
+
+ci-layout:
+	$(MAKE) --no-print-directory check-withdrawn-demo
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory timing check-withdrawn check-layout check-layout-demo
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
