@@ -13,7 +13,9 @@ SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 # Layout: the flow's makefile with laypnr in place of openroad
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -threads $(THREADS)
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one after another: a parallel make would start a
+# later step before the database that it reads exists.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(THREADS) \
