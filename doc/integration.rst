@@ -4,8 +4,7 @@ Integration
 The ``prach`` block is a hard macro of 340.632 um by 214.650 um on ASAP7,
 with its core inset 2.16 um on every side. You place six copies in the
 baseband SoC, one for each sector-carrier, each with its south edge towards
-the stream fabric. This page gives what you need to place, connect, power
-and time one copy. :doc:`interface` gives what the ports do.
+the stream fabric. :doc:`interface` gives what the ports do.
 
 Pins
 ----
@@ -82,19 +81,19 @@ the mean when you balance the top-level tree against the block.
      - Maximum (ps)
    * - ``clk``
      - SS
-     - 300.4
-     - 316.4
-     - 342.1
+     - 324.8
+     - 338.7
+     - 362.5
    * - ``clk``
      - TT
-     - 225.3
-     - 237.8
-     - 258.0
+     - 240.4
+     - 253.2
+     - 272.6
    * - ``clk``
      - FF
-     - 182.4
-     - 194.3
-     - 211.9
+     - 191.9
+     - 205.2
+     - 222.8
 
 Both resets are active low and asynchronous at the pins. Each is taken
 through its own three-flop synchronizer, so you can assert and release them
@@ -154,7 +153,8 @@ The block has one supply, ``VDD`` at 0.63 V at the slow corner, and ground
 core height. ``VDD`` straps are centred at x = 6.21 um + 5.4 um n, and
 ``VSS`` straps at x = 3.51 um + 5.4 um n. M8 straps of 0.4 um every 21.6 um
 join them to the rails, which run on M1 and M2 in every row. There is no
-supply metal on M3 to M7, and no signal on M8 or M9.
+supply metal on M3 to M7, and no signal on M8 or M9. The free sites of the
+rows hold the platform's decap and filler cells.
 
 Feed both nets from above, at many points along the M9 straps. The static
 drop analysis of the sign-off assumes bumps of 16 um on a 50 um grid for

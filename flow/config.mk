@@ -58,6 +58,7 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PRACH_ROOT)/flow/scan_stitch.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(PRACH_ROOT)/flow/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PRACH_ROOT)/flow/check_placed.tcl
 export DONT_BUFFER_PORTS = 0

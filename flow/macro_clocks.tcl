@@ -10,19 +10,6 @@ if {$buffer_master eq "NULL"} {
   error "macro_clocks: no cell $::env(MACRO_CLOCK_BUFFER)"
 }
 
-# Find the clock buffer that drives a net, if any
-proc ::prach_clock_buffer {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return ""
-  }
-  return $inst
-}
-
 # Find the net one cell nearer the root, through a buffer or a clock gate
 proc ::prach_parent_net {net} {
   set driver [$net getFirstOutput]

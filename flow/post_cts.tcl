@@ -1,9 +1,30 @@
 # Memory clocks and timing repair after the clock tree
 
-# Buffer the long wires of the tree
-# The tree builder drives some clock gates from a high level across 100 um,
-# which left 80 ps of slew at their clock pins at the typical corner.
-repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_MAX)
+# Buffer the long wires into clock gates
+# The tree builder drives a gate with a large branch from a high level, up
+# to 100 um away, which left 80 ps of slew at its clock pin at TT. A buffer
+# halfway along the wire cuts the slew at both ends. Buffering every long
+# clock wire instead spread the registers' arrivals to 124 ps.
+set block [ord::get_db_block]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) * $to_um}]
+  if {$distance > $::env(CLOCK_WIRE_MAX)} {
+    set middle [list [expr {($gate_x + $driver_x) / 2 * $to_um}] [expr {($gate_y + $driver_y) / 2 * $to_um}]]
+    insert_buffer -buffer_cell $::env(MACRO_CLOCK_TAP) -load_pins [get_pins "[$inst getName]/CLK"] \
+      -location $middle -buffer_name gate_clock_buffer -net_name gate_clock
+    puts [format "post_cts: %s buffered halfway along %.1f um" [$inst getName] $distance]
+  }
+}
 
 source $::env(PRACH_ROOT)/flow/macro_clocks.tcl
 

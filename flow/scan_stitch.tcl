@@ -117,7 +117,20 @@ dict for {domain chains} $chains_of {
         odb::dbNet_destroy $old_net
       }
     }
-    $out_bterm connect $previous
+
+    # Put a buffer beside the port, because buffer_ports passed over the
+    # scan outputs while tie cells still drove them. dont_touch keeps the
+    # later repairs from taking it out again.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+    set pin_box [[lindex [$out_bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {[$core xMin] + round(1.0 * [$block getDbUnitsPerMicron])}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out_bterm connect $port_net
+    $buffer setDoNotTouch 1
     puts $report "chain $chain $domain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
     puts "scan_stitch: chain $chain on $domain, [llength $flops] flops"
   }
