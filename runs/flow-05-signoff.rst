@@ -39,7 +39,8 @@ Sign-off
 .. code-block:: text
 
    PASS  lock, size, structure, placement, design, grid, coverage, equiv, lvs,
-         electrical, parasitics, slack, corners
+         electrical, parasitics, slack, corners, power, exceptions, constrained,
+         clocks, sdc
    OPEN  crossings    fail reset/rst_n: rst_n reaches u_detector.u_accumulate_gate.u_icg.ENA,
                       which is no flip-flop ... and 1010 more [open: ...]
 
@@ -86,6 +87,7 @@ the repairs, a layout built the same way in ``build/route/next`` passed the
 crossings and structure checks (``--only crossings,structure``), so the
 pending row for it is removed. The run had
 not finished within the time given to this work: DRC checks 154 windows of
-10 um at about four minutes each, and had done 13 of them when the timing
-checks ended, so drc, routing, clocks, power, drop and the function checks
-were still running. Their results are not claimed here.
+10 um at about four minutes each with four cores, and had done 24 of them
+after 75 minutes. Routing, drop, drc, the bench, gate simulation, mutants,
+macros and goals had not reported by then, and their results are not
+claimed here.

@@ -9,4 +9,4 @@ flow-03c,prach RTL with clock gates (DECIM_MULTIPLIERS 6),detailed route,not kep
 flow-03d,prach RTL with clock gates (DECIM_MULTIPLIERS 6),GDS,+16.2 (SS extracted),0.0,+10.0 (FF extracted),not kept,3,not kept,runs/flow-03-first-route.rst
 flow-03e,prach RTL with clock gates (DECIM_MULTIPLIERS 6),GDS,+15.8 (SS extracted),0.0,+8.2 (FF extracted),146 edges listed,0,39274 (56%),runs/flow-03-first-route.rst
 signoff-a,prach RTL with clock gates (DECIM_MULTIPLIERS 6),sign-off (stopped at 58 min),+22.3 (SS func),0.0,-2.8 (FF shift),146 edges listed,0 router; DRC 4 of 154 windows,39274 (56%),runs/flow-04-first-signoff.rst
-flow-05,prach RTL with clock gates (DECIM_MULTIPLIERS 6),sign-off (DRC 13 of 154 windows at the time box),+12.1 (SS func),0.0,+16.7 (FF shift),113 edges listed,0 router; DRC not finished,40984 (58%),runs/flow-05-signoff.rst
+flow-05,prach RTL with clock gates (DECIM_MULTIPLIERS 6),sign-off (DRC 24 of 154 windows at 75 min),+12.1 (SS func),0.0,+16.7 (FF shift),113 edges listed,0 router; DRC not finished,40984 (58%),runs/flow-05-signoff.rst
