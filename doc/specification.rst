@@ -237,10 +237,14 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.6 to 1, long edge south, sized for 53%
-utilization of cells, taps and macros. With 16,747 um2 of macros and about
-10,000 um2 of standard cells, the core is about 50,500 um2, which gives
-about 284 um by 178 um. The outline is fixed at RTL freeze from the frozen
-design's placed area.
+utilization of cells, taps and macros. The plan's estimate of about 10,000
+um2 of standard cells gave about 284 um by 178 um. The synthesized design
+has 20,386 um2 of cells (flip-flops counted at the area of their scan
+twins), beside 16,747 um2 of macros and 363 um2 of taps, so the core is
+70,770 um2 at 53%, 336.47 um by 210.33 um at 1.6 to 1, and the die, with a
+margin of 2.16 um, is 340.79 um by 214.65 um (73,151 um2). The flow derives
+these figures from each synthesis until RTL freeze, which fixes them from
+the frozen design.
 
 .. code-block:: text
 
@@ -360,6 +364,34 @@ Size
 
 The parameter ``DECIM_MULTIPLIERS`` (default 8, accepted 6 to 12) sets the
 number of multiply-accumulate lanes of the decimator, and with it the filter
-lengths, at the same throughput. It is set after the first synthesis to
-bring the cell count nearest 50,000, and the reference model takes the same
-value.
+lengths, at the same throughput. It is set to bring the cell count nearest
+the planned 50,000, and the reference model takes the same value. The first
+synthesis of the full design gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DECIM_MULTIPLIERS``
+     - Cells
+     - Flip-flops
+     - Area with macros (um2)
+   * - 6
+     - 118,363
+     - 30,683
+     - 34,610
+   * - 8
+     - 125,686
+     - 33,657
+     - 36,090
+   * - 12
+     - 141,767
+     - 39,605
+     - 39,146
+
+Every setting is above the plan, so the parameter is 6, and the planned size
+is corrected to about 118,000 cells rather than the function cut. About
+30,700 of the cells are flip-flops and 24,000 are the inverters that
+ASAP7's QN-only flip-flops need, because each register keeps its own
+polarity. The front end (about 40,000 cells at 6 lanes), the transform
+engine (about 28,000) and the detector (about 17,000) are the largest
+units.
