@@ -36,7 +36,7 @@ NETLIST_MODELS = $(CELL_MODELS) $(wildcard macros/*.v)
 $(CHECK_BUILD)/cells/cells_%.v: $(wildcard $(KIT_CELLS)/*.v)
 	mkdir -p $(@D)
 	cat $(KIT_CELLS)/asap7sc7p5t_*.v $(KIT_CELLS)/empty.v \
-	  | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e '/^module \(ICGx1\|INVx1\|AOI22x1\)_ASAP7_75t_L /,/^endmodule/d' > $@
+	  | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' > $@
 
 # Scan shift through every chain: $(call scan_shift,NETLIST,FOLDER)
 scan_shift = mkdir -p $2 \

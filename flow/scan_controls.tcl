@@ -6,11 +6,6 @@
 # the shift mode.
 unset_case_analysis [get_ports scan_en]
 
-# Keep the reset synchronizers' test-mode selects as written
-# A repair that rebuilt them with the logic behind them would let the raw
-# resets reach that logic again in functional mode, where case analysis on
-# test_mode no longer cuts them.
-set_dont_touch [get_cells -hierarchical {*u_reset_select *u_test_mode_inverter}]
 
 source $::env(PRACH_ROOT)/flow/checks.tcl
 prach_check_constraints synth

@@ -19,23 +19,7 @@ module prach_reset_sync (
     stage3 <= stage2;
   end
 
-  logic test_mode_n;
-
-  // Bypass the flops in test mode so that scan controls the reset. The
-  // select is built from kit cells because synthesis otherwise adds a
-  // consensus term through which the raw reset reaches the logic even with
-  // test_mode held low.
-  INVx1_ASAP7_75t_L u_test_mode_inverter (
-    .A (test_mode),
-    .Y (test_mode_n)
-  );
-
-  AOI22x1_ASAP7_75t_L u_reset_select (
-    .A1 (test_mode),
-    .A2 (async_reset_n),
-    .B1 (test_mode_n),
-    .B2 (stage3),
-    .Y  (reset)
-  );
+  // Bypass the flops in test mode so that scan controls the reset
+  assign reset = test_mode ? ~async_reset_n : ~stage3;
 
 endmodule

@@ -35,8 +35,7 @@ run_bench() {
 }
 
 clock_gate="$root/macros/ICGx1_ASAP7_75t_L.v $root/rtl/prach_clock_gate.sv"
-reset_cells="$root/macros/INVx1_ASAP7_75t_L.v $root/macros/AOI22x1_ASAP7_75t_L.v"
-run_bench regs_tb "$root/rtl/prach_pkg.sv" $clock_gate $reset_cells "$root/rtl/prach_sync.sv" \
+run_bench regs_tb "$root/rtl/prach_pkg.sv" $clock_gate "$root/rtl/prach_sync.sv" \
   "$root/rtl/prach_reset_sync.sv" "$root/rtl/prach_regs.sv"
 run_bench scheduler_tb "$root/rtl/prach_pkg.sv" $clock_gate "$root/rtl/prach_scheduler.sv"
 
