@@ -46,8 +46,8 @@ foreach {name value} $::env(SYNTH_PARAMETERS) {
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Keep the instantiated clock gates and reset selects
-set_dont_touch [get_cells -hierarchical {*u_icg *u_reset_select *u_test_mode_inverter}]
+# Keep the instantiated clock gates
+set_dont_touch [get_cells -hierarchical *u_icg]
 
 # List the synchronizers, which stay off the scan chains
 set synchronizers [open $out_dir/synchronizers.txt w]
