@@ -44,7 +44,7 @@ under State. Run records are in [runs/](runs/).
 ## State
 
 The block is **not signed off**. The figures above come from the layout of
-run flow-05 (RTL of commit d9ded0f, flow of commit 52c2602) and, for the
+run flow-05 (RTL of commit d9ded0f, the RTL of this commit, with the flow of commit 52c2602) and, for the
 bench, coverage, mutants and equivalence, from CI on the commit that holds
 this README. The RTL is not frozen yet, so the outline is still derived
 from each synthesis.
@@ -72,10 +72,13 @@ Open:
 - The whole sign-off run has not finished. In flow-05, DRC had checked 24 of
   its 154 windows after 75 minutes on four cores, and routing, static drop,
   DRC, gate simulation and the mutants on the final netlist had not
-  reported. `signoff/pending` is empty because no check has failed yet.
-- The flow-05 layout predates the reset synchronizer's kit-cell select
-  (commit df70db5); crossings and structure pass on a layout of the current
-  RTL, run alone.
+  reported. Gate simulation of the workload on the netlist takes many
+  minutes a run.
+- The reset crossing fails and stands in `signoff/pending`: synthesis builds
+  the reset synchronizer's test-mode bypass with a consensus term, so
+  `rst_n` reaches logic past the synchronizer even with `test_mode` held low.
+  A select built from kit cells passed the crossing check but threw
+  synthesis 497 ps off the clock, so it was taken back.
 - The cell count is 117,619 after synthesis against the planned 50,000, at
   the smallest decimator setting, and the layout adds 36,455 hold buffers.
   The specification (Size) gives the counts and the correction.
