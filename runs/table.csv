@@ -10,3 +10,4 @@ flow-03d,prach RTL with clock gates (DECIM_MULTIPLIERS 6),GDS,+16.2 (SS extracte
 flow-03e,prach RTL with clock gates (DECIM_MULTIPLIERS 6),GDS,+15.8 (SS extracted),0.0,+8.2 (FF extracted),146 edges listed,0,39274 (56%),runs/flow-03-first-route.rst
 signoff-a,prach RTL with clock gates (DECIM_MULTIPLIERS 6),sign-off (stopped at 58 min),+22.3 (SS func),0.0,-2.8 (FF shift),146 edges listed,0 router; DRC 4 of 154 windows,39274 (56%),runs/flow-04-first-signoff.rst
 flow-05,prach RTL with clock gates (DECIM_MULTIPLIERS 6),sign-off (DRC 24 of 154 windows at 75 min),+12.1 (SS func),0.0,+16.7 (FF shift),113 edges listed,0 router; DRC not finished,40984 (58%),runs/flow-05-signoff.rst
+ci-place,prach RTL of flow-05 (DECIM_MULTIPLIERS 6),place (CI from a clean checkout),+6.5,0.0,-2.2 (before hold repair),,not run,,make timing in CI

@@ -22,7 +22,7 @@ under State. Run records are in [runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +12.1 ps (func, SS) | sign-off, flow-05 |
+| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +12.1 ps routed (func, SS); +6.5 ps placed, ideal clocks | sign-off, flow-05; CI placement |
 | Hold | 8 ps uncertainty, FF too | worst hold slack +16.7 ps (shift, FF) | sign-off, flow-05 |
 | Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-05 |
 | Scan shift | 100 MHz on both clocks, 12 chains | 12 chains, 11 of about 2,680 flops on `clk` and one of 1,190 on `reg_clk`, every marker through | sign-off slack; `make scan-shift` on the placed netlist |
