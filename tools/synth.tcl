@@ -64,4 +64,5 @@ report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
+report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 write_netlist $out_dir/prach.v
