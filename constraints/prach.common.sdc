@@ -55,15 +55,16 @@ set_input_delay {*}$clk_outside -max $clk_input_delay $control_inputs
 set_input_delay {*}$clk_outside -min 0 $control_inputs
 
 # Resets
-# Bound the reset inputs by one clk period and drop their hold checks. Both
-# are asserted asynchronously and reach the logic only through a reset
-# synchronizer or its test-mode bypass. The input delays of 0 only give the
-# paths a start, and the bound replaces their budget and setup check. They
-# start at the clock's edge and not at the tree's mean arrival, so that the
-# bound counts from the pin.
+# Bound each reset input by one period of its own clock and drop their hold
+# checks. Both are asserted asynchronously and reach the logic only through
+# a reset synchronizer or its test-mode bypass. The input delays of 0 only
+# give the paths a start, and the bound replaces their budget and setup
+# check. They start at the clock's edge and not at the tree's mean arrival,
+# so that the bound counts from the pin.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Crossings between clk and reg_clk

@@ -197,7 +197,10 @@ Clocks and resets
 
 In scan shift both clocks run at 100 MHz from their ports. Each domain has
 its own reset, synchronized on both edges by ``prach_reset_sync``, and the
-registers behind it use synchronous reset. The configuration crosses from
+registers behind it use synchronous reset. The synchronizer gives each port
+handshake a last stage of its own, apart from the one that drives the reset
+tree, and builds its test-mode select from kept terms, so that with
+``test_mode`` low the raw reset reaches nothing but the first stage. The configuration crosses from
 ``reg_clk`` to ``clk`` by a four-phase handshake with two-flop
 synchronizers and a data bus held stable from request to acknowledge, and
 the status crosses back the same way. Each crossing's delay is bounded by one

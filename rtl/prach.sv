@@ -38,21 +38,28 @@ module prach
 );
 
   logic reset;
+  logic sample_ready;
+  logic report_ready;
   logic reg_reset;
+  logic reg_port_ready;
 
   // Resets
-  prach_reset_sync u_reset_sync (
+  prach_reset_sync #(
+    .PORTS (2)
+  ) u_reset_sync (
     .clk           (clk),
     .test_mode     (test_mode),
     .async_reset_n (rst_n),
-    .reset         (reset)
+    .reset         (reset),
+    .port_ready    ({report_ready, sample_ready})
   );
 
   prach_reset_sync u_reg_reset_sync (
     .clk           (reg_clk),
     .test_mode     (test_mode),
     .async_reset_n (reg_rst_n),
-    .reset         (reg_reset)
+    .reset         (reg_reset),
+    .port_ready    (reg_port_ready)
   );
 
   assign scan_out = '0;
@@ -71,6 +78,7 @@ module prach
   prach_regs u_regs (
     .reg_clk       (reg_clk),
     .reg_reset     (reg_reset),
+    .reg_port_ready (reg_port_ready),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -100,6 +108,7 @@ module prach
   prach_ingress u_ingress (
     .clk             (clk),
     .reset           (reset),
+    .port_ready      (sample_ready),
     .sample_tdata    (sample_tdata),
     .sample_tvalid   (sample_tvalid),
     .sample_tready   (sample_tready),
@@ -378,6 +387,7 @@ module prach
   prach_detector u_detector (
     .clk                 (clk),
     .reset               (reset),
+    .port_ready          (report_ready),
     .scan_en             (scan_en),
     .transform_out_valid (transform_out_valid),
     .transform_out_first (transform_out_first),

@@ -5,6 +5,7 @@ module prach_detector
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_ready,
   input  logic        scan_en,
 
   input  logic        transform_out_valid,
@@ -201,6 +202,7 @@ module prach_detector
     .clk             (clk),
     .scan_clk        (scan_clk),
     .reset           (reset),
+    .port_ready      (port_ready),
     .header_push     (header_push),
     .header_beat     (header_beat),
     .window_issue    (window_valid),

@@ -21,7 +21,7 @@ module prach_detector_noise
   output logic        empty
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 10;
 
   logic [STAGES-1:0] valid;
 
@@ -36,7 +36,24 @@ module prach_detector_noise
   assign empty = valid == '0;
   assign result_valid = valid[STAGES-1];
 
-  // Stage 1: window sum without the peak, and the window window_edge R(v)
+  // Stage 0: register the merged window
+  // The merge adds a lane's total to the running total behind a lane select,
+  // so the subtraction of the peak gets a cycle of its own.
+  logic [5:0]  index_0;
+  logic [15:0] peak_0;
+  logic [9:0]  position_0;
+  logic [45:0] total_0;
+  logic [10:0] count_0;
+
+  always_ff @(posedge clk) begin
+    index_0 <= window_index;
+    peak_0 <= window_peak;
+    position_0 <= window_position;
+    total_0 <= window_total;
+    count_0 <= window_count;
+  end
+
+  // Stage 1: window sum without the peak, and the window edge R(v)
   logic [35:0] peak_value;
   logic [45:0] difference_1;
   logic [9:0]  divisor_1;
@@ -46,17 +63,17 @@ module prach_detector_noise
   logic [9:0]  position_1;
 
   prach_detector_integer u_peak (
-    .code  (window_peak),
+    .code  (peak_0),
     .value (peak_value)
   );
 
   always_ff @(posedge clk) begin
-    difference_1 <= window_total - {10'd0, peak_value};
-    divisor_1 <= 10'(window_count - 11'd1);
-    edge_product_1 <= window_index * root.window;
-    index_1 <= window_index;
-    peak_1 <= window_peak;
-    position_1 <= window_position;
+    difference_1 <= total_0 - {10'd0, peak_value};
+    divisor_1 <= 10'(count_0 - 11'd1);
+    edge_product_1 <= index_0 * root.window;
+    index_1 <= index_0;
+    peak_1 <= peak_0;
+    position_1 <= position_0;
   end
 
   // Stage 2: normalize the sum to 16 bits and the divisor to 10, place the peak

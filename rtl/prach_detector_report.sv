@@ -6,6 +6,7 @@ module prach_detector_report
   input  logic        clk,
   input  logic        scan_clk,
   input  logic        reset,
+  input  logic        port_ready,
 
   input  logic        header_push,
   input  logic [63:0] header_beat,
@@ -111,7 +112,7 @@ module prach_detector_report
 
   // Gate the valid with the synchronized reset, which clears the register
   // only one edge later, so that no beat is offered in the first reset cycle
-  assign report_tvalid = port_valid && !reset;
+  assign report_tvalid = port_valid && port_ready;
 
   // Load only a real beat, so that report_tlast is never unknown after reset
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module prach_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_ready,
   input  logic [255:0] sample_tdata,
   input  logic         sample_tvalid,
   output logic         sample_tready,
@@ -20,7 +21,7 @@ module prach_ingress (
 
   // Ready follows the synchronized reset, which is a register output, so it
   // falls and rises only after a clock edge.
-  assign sample_tready = ~reset;
+  assign sample_tready = port_ready;
   assign taken = sample_tvalid & sample_tready;
 
   // Hold each strobe until the next beat is taken

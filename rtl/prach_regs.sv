@@ -5,6 +5,7 @@ module prach_regs
 (
   input  logic        reg_clk,
   input  logic        reg_reset,
+  input  logic        reg_port_ready,
   input  logic        reg_req,
   input  logic        reg_write,
   // Byte address, of which bits 1 and 0 are ignored
@@ -144,7 +145,7 @@ module prach_regs
   end
 
   // Gate the acknowledge so that no transfer completes once reset is asserted
-  assign reg_ack = ack_q && !reg_reset;
+  assign reg_ack = ack_q && reg_port_ready;
   assign reg_rdata = rdata_q;
 
   // Apply a write at the end of its acknowledge cycle, so that a write takes

@@ -14,6 +14,8 @@ module regs_tb;
   logic        reg_rst_n = 1'b0;
   logic        reset;
   logic        reg_reset;
+  logic        port_ready;
+  logic        reg_port_ready;
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
   logic [15:0] reg_addr = '0;
@@ -40,19 +42,22 @@ module regs_tb;
     .clk           (clk),
     .test_mode     (1'b0),
     .async_reset_n (rst_n),
-    .reset         (reset)
+    .reset         (reset),
+    .port_ready    (port_ready)
   );
 
   prach_reset_sync u_reg_reset_sync (
     .clk           (reg_clk),
     .test_mode     (1'b0),
     .async_reset_n (reg_rst_n),
-    .reset         (reg_reset)
+    .reset         (reg_reset),
+    .port_ready    (reg_port_ready)
   );
 
   prach_regs dut (
     .reg_clk       (reg_clk),
     .reg_reset     (reg_reset),
+    .reg_port_ready (reg_port_ready),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

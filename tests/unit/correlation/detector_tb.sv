@@ -10,6 +10,7 @@ module detector_tb;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        port_ready;
   logic        scan_en = 1'b0;
   logic        transform_out_valid = 1'b0;
   logic        transform_out_first = 1'b0;
@@ -27,6 +28,8 @@ module detector_tb;
   logic        report_tlast;
 
   always #0.452 clk = ~clk;
+
+  assign port_ready = !reset;
 
   prach_detector dut (.*);
 

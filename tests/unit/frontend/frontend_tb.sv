@@ -69,6 +69,7 @@ module frontend_tb
   prach_ingress u_ingress (
     .clk             (clk),
     .reset           (reset),
+    .port_ready      (!reset),
     .sample_tdata    (sample_tdata),
     .sample_tvalid   (sample_tvalid),
     .sample_tready   (sample_tready),
