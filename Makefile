@@ -63,16 +63,13 @@ $(BUILD)/results/synth/prach.v: $(BUILD)/stamps/synth.sum
 
 synth: $(BUILD)/results/synth/prach.v
 
-# Floorplan: core size, pins, macros, taps, grid and scan swap
-STAMP_INPUTS_floorplan = $(BUILD)/results/synth/prach.v flow/config.mk flow/core_size.tcl flow/pins.tcl \
+# Floorplan: frozen outline, pins, macros, taps, grid and scan swap
+STAMP_INPUTS_floorplan = $(BUILD)/results/synth/prach.v flow/config.mk flow/outline.mk flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_controls.tcl flow/checks.tcl flow/parasitics.tcl flow/global_route.tcl \
 	flow/check_macros.tcl flow/check_supply.tcl constraints/prach.func.sdc constraints/prach.common.sdc
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/results/synth/prach.v
 $(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sum
 	mkdir -p $(ORFS_LOGS)
-	MACRO_NAMES="fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64" \
-	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/results/synth/prach.v) CORE_SIZE_FILE=$(abspath $(BUILD)/core_size.mk) \
-	$(LAYOUT_SCRIPT) flow/core_size.tcl 2>&1 | tee $(BUILD)/core_size.log
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/results/synth/prach.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(BUILD)/results/synth/prach.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -182,7 +179,7 @@ $(HANDOFF)/prach.lef: $(BUILD)/results/final/prach.gds flow/handoff_views.tcl fl
 	ls -l $(HANDOFF)
 
 clean-flow:
-	rm -rf $(BUILD)/orfs $(BUILD)/results $(BUILD)/stamps $(BUILD)/core_size.mk
+	rm -rf $(BUILD)/orfs $(BUILD)/results $(BUILD)/stamps
 
 # Placed timing at the slow corner, with failing endpoints by unit
 timing: $(BUILD)/results/place/timing.rpt

@@ -99,8 +99,9 @@ store-latency-demo:
 	echo "store-latency-demo: PASS the slow bank failed"
 
 # Utilization, outline, SLVT share and supply mesh: $(call final_targets,DEF,FOLDER)
+FROZEN_DIE := $(shell awk '/^export DIE_AREA/ {print $$6, $$7}' flow/outline.mk)
 final_targets = mkdir -p $2 \
-	&& CHECK_DEF=$(abspath $1) $(CHECK_LAYOUT) checks/targets.tcl 2>&1 | tee $2/targets.log \
+	&& CHECK_DEF=$(abspath $1) FROZEN_DIE="$(FROZEN_DIE)" $(CHECK_LAYOUT) checks/targets.tcl 2>&1 | tee $2/targets.log \
 	&& grep -q '^targets: PASS' $2/targets.log
 
 final-targets: $(PLATFORM_DIR)/.ready
@@ -120,7 +121,7 @@ final-targets-demo: $(PLATFORM_DIR)/.ready
 # Floorplan, pin order, layers and chains of the final layout, by the
 # placed-layout check (its failure is shown by check-layout-demo)
 final-layout: $(PLATFORM_DIR)/.ready
-	CHECK_DEF=$(abspath $(FINAL_DEF)) FLOW_CONFIG=$(abspath flow/config.mk) \
+	CHECK_DEF=$(abspath $(FINAL_DEF)) FLOW_CONFIG=$(abspath flow/config.mk) CHECK_FINAL=1 \
 	  $(CHECK_LAYOUT) flow/check_layout_targets.tcl || { echo "final layout: FAIL"; exit 1; }
 	echo "final layout: PASS"
 

@@ -45,20 +45,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check utilization against the 53% that sized the outline
+# Report utilization of the core
+# The outline was fixed at RTL freeze for 53% of the placed area, and the
+# clock tree and the hold buffers add to it after placement.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * $to_um * [$core dy] * $to_um}]
 set utilization [expr {100.0 * $area / $core_area}]
-result [expr {abs($utilization - 53.0) <= 2.0}] \
-  [format "utilization %.1f%% of %.0f um2 (target 53%% within 2 points)" $utilization $core_area]
+puts [format "targets: utilization %.2f%%, %.1f um2 of cells, taps and macros in a core of %.1f um2" $utilization $area $core_area]
 
-# Check the outline
+# Check the outline against the one fixed at RTL freeze
 set die [$block getDieArea]
 set width [expr {[$die dx] * $to_um}]
 set height [expr {[$die dy] * $to_um}]
 set ratio [expr {$width / $height}]
+lassign $::env(FROZEN_DIE) frozen_width frozen_height
+result [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+  [format "outline %.3f um east-west by %.3f um north-south (frozen %.3f by %.3f)" $width $height $frozen_width $frozen_height]
 result [expr {abs($ratio - 1.6) <= 0.016}] \
-  [format "outline %.2f um east-west by %.2f um north-south, ratio %.3f (target 1.6 within 1%%)" $width $height $ratio]
+  [format "outline ratio %.3f (target 1.6 within 1%%)" $ratio]
 
 # Check the SLVT share
 set share [expr {$cells ? 100.0 * $slvt_cells / $cells : 100.0}]

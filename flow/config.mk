@@ -31,9 +31,7 @@ export PRACH_SDC = $(SDC_FILE)
 export POST_SYNTH_TCL = $(PRACH_ROOT)/flow/scan_controls.tcl
 
 # Floorplan
-# core_size.mk holds DIE_AREA and CORE_AREA, derived from the synthesized
-# area by flow/core_size.tcl
--include $(FLOW_BUILD)/core_size.mk
+include $(PRACH_ROOT)/flow/outline.mk
 export FOOTPRINT_TCL = $(PRACH_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PRACH_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PRACH_ROOT)/flow/macros.tcl

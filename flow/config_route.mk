@@ -20,9 +20,12 @@ export CLOCK_WIRE_MAX = 60
 
 # Repair at both corners
 # The hold margin covers the difference between the flow's estimate and
-# the extracted sign-off timing, which reached 18 ps at the fast corner on
-# a store bank's write data, and the 4 to 6 ps that an upper level loses.
-export HOLD_SLACK_MARGIN = 25
+# the extracted sign-off timing on registers, and the 4 to 6 ps that an
+# upper level loses. The memories' inputs, whose typical-only views missed
+# by 18 ps more at the fast corner, get the extra margin at their clock
+# pins after the tree.
+export HOLD_SLACK_MARGIN = 15
+export MEMORY_HOLD_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # Detailed route

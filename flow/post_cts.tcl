@@ -40,6 +40,16 @@ unset_case_analysis [get_ports scan_en]
 # to reg_clk stops them, though no sign-off mode times scan_en as data.
 set_false_path -setup -from [get_ports scan_en]
 
+# Add hold margin at the memories
+# The memories have only a typical view, and a store bank's write data
+# missed hold at FF by 18 ps more than the flow's estimate, while registers
+# stayed within the flow-wide margin. Extra hold uncertainty at the memory
+# clock pins gives their inputs the margin, so that the scan links between
+# registers do not all take a hold buffer for it.
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name == clk || name == wclk || name == rclk"]
+set_clock_uncertainty -hold [expr {$::clk_hold_uncertainty + $::env(MEMORY_HOLD_MARGIN)}] $memory_clock_pins
+puts "post_cts: [llength $memory_clock_pins] memory clock pins get $::env(MEMORY_HOLD_MARGIN) ps of extra hold margin"
+
 estimate_parasitics -placement
 repair_timing_helper
 
