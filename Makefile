@@ -66,7 +66,7 @@ synth: $(BUILD)/results/synth/prach.v
 # Floorplan: frozen outline, pins, macros, taps, grid and scan swap
 STAMP_INPUTS_floorplan = $(BUILD)/results/synth/prach.v flow/config.mk flow/outline.mk flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_controls.tcl flow/checks.tcl flow/parasitics.tcl flow/global_route.tcl \
-	flow/check_macros.tcl flow/check_supply.tcl constraints/prach.func.sdc constraints/prach.common.sdc
+	flow/check_macros.tcl flow/check_supply.tcl flow/rail_vias.tcl constraints/prach.func.sdc constraints/prach.common.sdc
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/results/synth/prach.v
 $(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sum
 	mkdir -p $(ORFS_LOGS)
@@ -231,14 +231,17 @@ early: $(BUILD)/results/place/prach.def
 	signoff run signoff/prach.toml --early $< --out $(BUILD)/signoff_early
 
 # Sign-off of the level, rebuilt from a clean build to GDS, then the
-# project's own checks of the same layout. Sign-off runs at two cores
-# because ASAP7 runs of this size use over 30 GB.
-SIGNOFF_JOBS ?= 2
+# project's own checks of the same layout. The gate-level runs of the bench
+# and the DRC windows take most of the time, one core each, and the whole
+# run stayed under 20 GB at six jobs.
+SIGNOFF_JOBS ?= 12
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow BUILD=$(BUILD)
 	$(MAKE) gds BUILD=$(BUILD)
 	status=0; \
-	signoff run signoff/prach.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=$$?; \
+	signoff run signoff/prach.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=$$?; \
 	$(MAKE) own-checks FINAL_DEF=$(BUILD)/results/final/prach.def FINAL_GDS=$(BUILD)/results/final/prach.gds || status=1; \
 	exit $$status
 

@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.41 -pitch 21.6 -offset
 # whole rail lays strips on M3 to M7.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M8} -cut_pitch {0.114 0.114} -max_columns 4
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro supply pins on M4, joined to the M9 straps above them
@@ -34,4 +34,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -macro -cells [lsort -unique $macro_masters] -name macros -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 5

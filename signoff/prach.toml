@@ -1,6 +1,10 @@
 include = "signoff/prach.limits.toml"
 design = "design.json"
 
+# The gate-level run of the reset test on the final netlist, with its tree
+# and hold buffers, takes over the 20 minutes of the default time-out
+patience = 2
+
 # Build folder of the layout: make signoff uses build/flow, trials name
 # their own with -D build=...
 [vars]
