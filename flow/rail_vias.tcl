@@ -4,8 +4,9 @@
 # with a single short stack, because a stack along the whole overlap lays
 # strips on M3 to M7. The grid also leaves out the rail's stacks to M9 there,
 # since M8 covers the crossings. Such a rail was fed at one point and dropped
-# 94% at its far end. The stack is repeated here at every crossing with an M9
-# strap of the same net.
+# 94% at its far end. Here each such rail gets a stack up to M8 beside every
+# crossing with an M9 strap of the same net, 1.35 um east of it, midway to
+# the other net's strap.
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
@@ -25,16 +26,27 @@ foreach net_name {VDD VSS} {
   set m2_boxes {}
   set stacks {}
   set vias_at {}
+  set fills_at {}
 
   # Gather straps, rails and vias
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
+        # Leave out the rail's own via array to M1, which shares the point
         lassign [$box getViaXY] x y
+        if {[string match via1_2_* [prach_box_name $box]]} {
+          continue
+        }
         dict lappend vias_at "$x $y" $box
         if {[string match VIA23_1_4_* [prach_box_name $box]]} {
           lappend stacks [list $x $y]
+        } elseif {![info exists template] && [string match VIA23_1_5_* [prach_box_name $box]]} {
+          set template [list $x $y]
         }
+        continue
+      }
+      if {[$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend fills_at "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]" $box
         continue
       }
       switch [[$box getTechLayer] getName] {
@@ -54,7 +66,29 @@ foreach net_name {VDD VSS} {
   }
   set m9_centres [lsort -integer -unique $m9_centres]
 
-  # Repeat each rail stack at the M9 crossings of its strap
+  # Take a stack from a rail to an M9 strap as the pattern, up to M8
+  # The pattern keeps the fill that the grid lays over the pads, without which
+  # the router marks those on M5 and M6 as shapes that are not rectangles.
+  if {![info exists template]} {
+    error "rail_vias: $net_name has no stack from a rail to M9"
+  }
+  set template_vias {}
+  foreach box [dict get $vias_at $template] {
+    if {![string match via8_9_* [prach_box_name $box]]} {
+      lappend template_vias $box
+    }
+  }
+  lassign $template template_x template_y
+  set template_fills {}
+  if {[dict exists $fills_at $template]} {
+    set template_fills [dict get $fills_at $template]
+  }
+  if {[llength $template_fills] == 0} {
+    error "rail_vias: the $net_name pattern stack has no fill shapes"
+  }
+  unset template
+
+  # Add stacks along each such rail beside the M9 crossings of its strap
   foreach stack $stacks {
     lassign $stack x y
     set strap {}
@@ -69,9 +103,10 @@ foreach net_name {VDD VSS} {
       error "rail_vias: the $net_name stack at ([expr {$x * $to_um}], [expr {$y * $to_um}]) is under no M8 strap"
     }
     lassign $strap x1 y1 x2 y2
-    set members [dict get $vias_at "$x $y"]
     set margin [expr {int(1.0 / $to_um)}]
-    foreach centre $m9_centres {
+    set offset [expr {int(1.35 / $to_um)}]
+    foreach strap_centre $m9_centres {
+      set centre [expr {$strap_centre + $offset}]
       if {$centre < $x1 + $margin || $centre > $x2 - $margin || abs($centre - $x) < 2 * $margin} {
         continue
       }
@@ -86,19 +121,25 @@ foreach net_name {VDD VSS} {
       if {!$on_rail} {
         continue
       }
-      foreach box $members {
+      foreach box $template_vias {
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
           set via [$box getTechVia]
         }
         odb::dbSBox_create [$box getSWire] $via $centre $y STRIPE
       }
+      foreach box $template_fills {
+        set dx [expr {$centre - $template_x}]
+        set dy [expr {$y - $template_y}]
+        odb::dbSBox_create [$box getSWire] [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] DRCFILL
+      }
       incr added
     }
   }
   puts "rail_vias: $net_name has [llength $stacks] rails under M8 straps"
 }
-puts "rail_vias: $added stacks added at M9 crossings"
+puts "rail_vias: $added stacks added beside M9 crossings"
 if {$added == 0} {
   error "rail_vias: no stack added"
 }
