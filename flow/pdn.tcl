@@ -8,22 +8,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and mesh
 # No strap stands on M3 to M7, which are left to signals. M9 repeats every
-# 5.4 um so that both nets cross even the 8.36 um register file. The M8
-# straps start at the core edge because other offsets left rails in some pin
-# channels without a via stack to M9 (PDN-0179).
+# 5.4 um so that both nets cross even the 8.36 um register file. M8 repeats
+# at the same pitch to carry current sideways to the straps between bumps:
+# at 21.6 um the VSS drop reached 280 mV at the east edge, 39 um from the
+# last VSS bump. The M8 straps start at the core edge because other offsets
+# left rails in some pin channels without a via stack to M9 (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.41 -pitch 21.6 -offset 0
+add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.41 -pitch 5.4 -offset 0
 
 # Via stacks from the rails to the mesh
 # Cuts above M6 keep a wider pitch, or V6 and V8 break the spacing rules.
 # Vias from the rails to M8 are cut to short arrays, because a stack along a
-# whole rail lays strips on M3 to M7.
+# whole rail lays strips on M3 to M7. Every stack keeps to four cuts a row:
+# seven made M7 pads wider than 0.64 um (M7.W.2), and five made M5 pads an
+# even multiple of the minimum width (M5.W.3).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M8} -cut_pitch {0.114 0.114} -max_columns 4
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 5
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro supply pins on M4, joined to the M9 straps above them
@@ -34,4 +38,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -macro -cells [lsort -unique $macro_masters] -name macros -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 5
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4

@@ -24,9 +24,9 @@ foreach net_name {VDD VSS} {
   set m9_centres {}
   set m8_boxes {}
   set m2_boxes {}
-  set stacks {}
   set vias_at {}
   set fills_at {}
+  set starts {}
 
   # Gather straps, rails and vias
   foreach swire [$net getSWires] {
@@ -38,10 +38,8 @@ foreach net_name {VDD VSS} {
           continue
         }
         dict lappend vias_at "$x $y" $box
-        if {[string match VIA23_1_4_* [prach_box_name $box]]} {
-          lappend stacks [list $x $y]
-        } elseif {![info exists template] && [string match VIA23_1_5_* [prach_box_name $box]]} {
-          set template [list $x $y]
+        if {[string match VIA23_* [prach_box_name $box]]} {
+          lappend starts [list $x $y]
         }
         continue
       }
@@ -65,6 +63,24 @@ foreach net_name {VDD VSS} {
     }
   }
   set m9_centres [lsort -integer -unique $m9_centres]
+
+  # Tell the rail stacks to M8 from those to M9, whose M7 to M8 via is as
+  # wide as an M9 strap
+  set stacks {}
+  foreach start $starts {
+    set to_m9 0
+    foreach box [dict get $vias_at $start] {
+      if {[string match via7_8_800_* [prach_box_name $box]]} {
+        set to_m9 1
+      }
+    }
+    if {!$to_m9} {
+      lappend stacks $start
+    } elseif {![info exists template]} {
+      set template $start
+    }
+  }
+  set starts {}
 
   # Take a stack from a rail to an M9 strap as the pattern, up to M8
   # The pattern keeps the fill that the grid lays over the pads, without which
