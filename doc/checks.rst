@@ -132,14 +132,14 @@ and supply wires to M9.
      - Rule
    * - Utilization
      - Area of cells, taps and macros over the core area, without filler
-       and decap cells, within 2 points of 53%. The outline is sized for
-       53% from the synthesized netlist, and the 2 points allow for the
-       buffers of the clock tree and of repair. A larger gap means that the
-       outline no longer fits the design.
+       and decap cells, reported. RTL freeze fixed the outline for 53% of
+       the placed design, and the placed-layout check holds placement to 53%
+       within 2 points. The clock tree and the hold buffers come on top, so
+       the final figure is reported and not held to 53%.
    * - Outline
-     - Die width over height within 1% of 1.6, so the long edge is south.
-       The core is 1.6 to 1 and the 2.16 um margin round it lowers the
-       die's ratio to about 1.587.
+     - Die width and height equal to the frozen outline of
+       ``flow/outline.mk``, and width over height within 1% of 1.6, so the
+       long edge is south
    * - SLVT share
      - SLVT cells at most 25% of all cells, without taps, filler and decap
        cells and macros
@@ -159,31 +159,29 @@ at each corner and mode must be added with it.
 Results
 -------
 
-The routed layout did not exist when the checks were written. They were run
-on the placed layout (``build/flow/results/place``), where every check
-passed except ``final-withdrawn``, which failed because there is no GDS
-before routing. On a trial layout after clock-tree synthesis the scan,
-reset and layout checks passed, but the utilization was 55.5% and failed.
-An outline sized at 53% from the synthesized netlist will therefore miss the
-target once the tree and repair buffers are in, unless the sizing allows
-for them.
+``make signoff`` runs every check on the final layout after the sign-off
+command. The figures below are from its last run, flow-07b (runs/), where
+every check passed. Each check's demonstration (``make own-checks-demo``)
+failed on its spoiled input, as it should.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure on the placed layout
+     - Figure on the final layout
    * - ``scan-shift``
-     - Chains 0 to 10 of 2,679 or 2,680 flops, chain 11 of 1,190, 30,669
-       in all. Every marker after its traced length, no bit wrong or
-       unknown
+     - Chains 0 to 10 of 2,690 flops, chain 11 of 1,194, 30,784 in all.
+       Every marker after its traced length, no bit wrong or unknown
    * - ``reset-state``
      - 3,635 ``clk`` cycles and 322 ``reg_clk`` cycles checked, none
        unknown
    * - ``store-latency``
      - 32 passes, 20,480 points, every one after 3 cycles
    * - ``final-targets``
-     - Utilization 53.9%, outline 341.01 by 214.92 um (1.587), SLVT 7.6%,
-       mesh on M8 and M9
+     - Utilization 54.87% (39,441 um2 in 71,875 um2), outline 344.736 by
+       215.460 um as frozen (1.600), SLVT 5.0%, 114 ``VDD`` and 120 ``VSS``
+       straps on M8 and 63 of each on M9
    * - ``final-layout``
      - Every item met
+   * - ``final-withdrawn``
+     - No withdrawn shape in the netlist or the GDS

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The ``prach`` block is a hard macro of 340.632 um by 214.650 um on ASAP7,
+The ``prach`` block is a hard macro of 344.736 um by 215.460 um on ASAP7,
 with its core inset 2.16 um on every side. You place six copies in the
 baseband SoC, one for each sector-carrier, each with its south edge towards
 the stream fabric. :doc:`interface` gives what the ports do.
@@ -23,14 +23,14 @@ them.
      - Pins, in order
    * - South
      - M5
-     - 1.019
+     - 1.032
      - West to east: ``sample_tdata[0]`` to ``sample_tdata[255]``,
        ``sample_tvalid``, ``sample_tready``, ``strobe_subframe``,
        ``strobe_slot``, ``report_tvalid``, ``report_tready``,
        ``report_tlast``, ``report_tdata[0]`` to ``report_tdata[63]``
    * - West
      - M4
-     - 1.057
+     - 1.064
      - North to south: ``reg_req``, ``reg_write``, ``reg_addr[0]`` to
        ``reg_addr[15]``, ``reg_wdata[0]`` to ``reg_wdata[31]``,
        ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]``, ``reg_clk``,
@@ -38,10 +38,10 @@ them.
        ``scan_in[0]`` to ``scan_in[11]``, ``scan_out[0]`` to
        ``scan_out[11]``
 
-The 327 south pins have their centres from x = 4.14 um to x = 336.49 um.
+The 327 south pins have their centres from x = 4.14 um to x = 340.57 um.
 This is the stream fabric's order (stream 0 westmost, I before Q, LSB
 first), so the fabric's wires reach the block without crossing. The 113
-west pins have their centres from y = 124.48 um down to y = 6.16 um, below
+west pins have their centres from y = 125.29 um down to y = 6.16 um, below
 the memory row. The abstract keeps both orders, and the layout check of the
 flow fails if a south pin leaves its place.
 
@@ -151,8 +151,9 @@ Power
 The block has one supply, ``VDD`` at 0.63 V at the slow corner, and ground
 ``VSS``. Its power pins are the M9 straps, 0.8 um wide and running the full
 core height. ``VDD`` straps are centred at x = 6.21 um + 5.4 um n, and
-``VSS`` straps at x = 3.51 um + 5.4 um n. M8 straps of 0.4 um every 21.6 um
-join them to the rails, which run on M1 and M2 in every row. There is no
+``VSS`` straps at x = 3.51 um + 5.4 um n. M8 straps of 0.4 um, a pair
+every 5.4 um, join them to each other and to the rails, which run on M1 and
+M2 in every row. There is no
 supply metal on M3 to M7, and no signal on M8 or M9. The free sites of the
 rows hold the platform's decap and filler cells.
 

@@ -239,15 +239,17 @@ and clock buffers are LVT.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6 to 1, long edge south, sized for 53%
-utilization of cells, taps and macros. The plan's estimate of about 10,000
-um2 of standard cells gave about 284 um by 178 um. The synthesized design
-has 20,386 um2 of cells (flip-flops counted at the area of their scan
-twins), beside 16,747 um2 of macros and 363 um2 of taps, so the core is
-70,770 um2 at 53%, 336.47 um by 210.33 um at 1.6 to 1, and the die, with a
-margin of 2.16 um, is 340.79 um by 214.65 um (73,151 um2). The flow derives
-these figures from each synthesis until RTL freeze, which fixes them from
-the frozen design.
+The outline is a rectangle of 1.6 to 1, long edge south, and RTL freeze
+fixed it for 53% utilization of cells, taps and macros. The plan's estimate
+of about 10,000 um2 of standard cells gave about 284 um by 178 um. The frozen
+design, placed in a trial outline (run flow-06a), takes 38,133 um2: 16,747
+um2 of macros and 21,387 um2 of standard cells and taps, with the scan flops,
+the port buffers and the placement repair. At 53% that needs a core of
+71,950 um2. With a margin of 2.16 um (eight rows) on each side and the die at
+1.6 to 1, the core is 340.416 um by 211.140 um (782 rows, 71,875 um2, 53.05%
+of it used) and the die is 344.736 um by 215.460 um, so ``die_area_um2`` is
+74,277. ``flow/outline.mk`` holds these figures, and the clock tree and hold
+buffers raise the final utilization above 53%.
 
 .. code-block:: text
 
@@ -281,7 +283,11 @@ Power and clock tree
 
 The standard-cell rails are on M1 and M2 and the mesh is on M8 (horizontal)
 and M9 (vertical), joined to the rails and the macro pins by via stacks, with
-no strap on M3 to M7. The static drop is at most 3% of the 0.63 V supply
+no strap on M3 to M7. M9 straps repeat every 5.4 um, and M8 straps at the
+same pitch carry current sideways to the M9 straps between bumps. Each M8
+strap lies over a rail of its own net, which it joins by a via stack beside
+every crossing with an M9 strap of that net. Every stack keeps to four cuts
+a row, so that its pads meet the width rules of M5 and M7. The static drop is at most 3% of the 0.63 V supply
 (18.9 mV) on each rail, at the workload's power with 3.0 mW for each
 256x128 macro, 2.0 mW for the 256x64 and 1.5 mW for each of the other two.
 
@@ -398,3 +404,14 @@ ASAP7's QN-only flip-flops need, because each register keeps its own
 polarity. The front end (about 40,000 cells at 6 lanes), the transform
 engine (about 28,000) and the detector (about 17,000) are the largest
 units.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that gave the reset synchronizer its kept
+select terms and the detector's noise pipeline its input register, the last
+changes that the first full pass called for. The frozen design synthesizes
+to 118,511 cells (30,794 flip-flops) and 34,650 um2 with macros, and the
+outline of the floorplan section follows from it. Every later RTL change
+names its reason, a report, a review row or a failing test, in its commit
+and in the run record that it changes.

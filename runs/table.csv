@@ -11,3 +11,8 @@ flow-03e,prach RTL with clock gates (DECIM_MULTIPLIERS 6),GDS,+15.8 (SS extracte
 signoff-a,prach RTL with clock gates (DECIM_MULTIPLIERS 6),sign-off (stopped at 58 min),+22.3 (SS func),0.0,-2.8 (FF shift),146 edges listed,0 router; DRC 4 of 154 windows,39274 (56%),runs/flow-04-first-signoff.rst
 flow-05,prach RTL with clock gates (DECIM_MULTIPLIERS 6),sign-off (DRC 24 of 154 windows at 75 min),+12.1 (SS func),0.0,+16.7 (FF shift),113 edges listed,0 router; DRC not finished,40984 (58%),runs/flow-05-signoff.rst
 ci-place,prach RTL of flow-05 (DECIM_MULTIPLIERS 6),place (CI from a clean checkout),+6.5,0.0,-2.2 (before hold repair),,not run,,make timing in CI
+flow-06a,frozen RTL (DECIM_MULTIPLIERS 6),GDS (outline from the synthesized area),+37.2 (SS func),0.0,+9.8 (FF),"143 edges listed, none short",0 router,39385 (55.5%),runs/flow-06-freeze.rst
+flow-06b,frozen RTL (DECIM_MULTIPLIERS 6),GDS (frozen outline),+13.6 (SS func),0.0,+0.3 (FF shift),"127 edges listed, none short",0 router,39445 (54.9%),runs/flow-06-freeze.rst
+flow-06,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir; drc; gatesim time-out; record),+13.6 (SS func),0.0,+0.3 (FF shift),"127 edges listed, none short","0 router; 10,086 DRC (M7.W.2)",39445 (54.9%),runs/flow-06-freeze.rst
+flow-07a,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir 40% VSS; drc),+19.2 (SS func),0.0,+9.7 (FF),not kept,"0 router; 20,415 DRC (M5.W.3)",39413 (54.8%),runs/flow-07-grid.rst
+flow-07b,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir 29.7% VSS),+30.8 (SS func),0.0,+8.1 (FF shift),"24 edges listed, none short",0 router; 0 DRC,39441 (54.9%),runs/flow-07-grid.rst
