@@ -22,7 +22,7 @@ under State. Run records are in [runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +30.8 ps routed (func, SS); +15.8 ps after the tree in the flow's estimate; -65.8 ps placed with ideal clocks | sign-off, flow-07b; flow log; CI placement |
+| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +30.8 ps routed (func, SS); +15.8 ps after the tree in the flow's estimate; -85.1 ps placed with ideal clocks | sign-off, flow-07b; flow log; CI placement |
 | Hold | 8 ps uncertainty, FF too | worst hold slack +8.1 ps (shift, FF; +10.1 ps in func) | sign-off, flow-07b |
 | Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-07b |
 | Scan shift | 100 MHz on both clocks, 12 chains | 12 chains, 30,784 scan flops, 10 synchronizer flops off them | sign-off slack; `make check-layout`; `make scan-shift` |
@@ -39,7 +39,7 @@ under State. Run records are in [runs/](runs/).
 | DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples), 0 router markers, routing and LVS pass | sign-off, flow-07b |
 | Power | workload activity for the drop | 133.1 mW at the workload, 84.5 mW of it in the memories (estimate: typical-only memory views) | sign-off, flow-07b |
 | Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL, and on the synthesized and final netlists from four starts each; 99.3% lines, 98.2% branches; 28 of 30 and 18 of 20 mutants caught | CI, sign-off |
-| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in 48 s; sign-off equiv passes | CI, sign-off |
+| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in 41 s; sign-off equiv passes | CI, sign-off |
 
 ## State
 
@@ -101,7 +101,7 @@ Open:
   most of them on scan links. The specification (Size) gives the counts and
   the correction.
 - Timing margins are thin: setup +30.8 ps at SS and hold +8.1 ps at FF.
-- Placed timing with ideal clocks is -65.8 ps, beyond 5% of the period; the
+- Placed timing with ideal clocks is -85.1 ps in CI, beyond 5% of the period; the
   tree step's repair brings it to +15.8 ps before routing.
 - Four mutants survive that change nothing the ports show; the test plan
   lists them.
