@@ -16,3 +16,4 @@ flow-06b,frozen RTL (DECIM_MULTIPLIERS 6),GDS (frozen outline),+13.6 (SS func),0
 flow-06,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir; drc; gatesim time-out; record),+13.6 (SS func),0.0,+0.3 (FF shift),"127 edges listed, none short","0 router; 10,086 DRC (M7.W.2)",39445 (54.9%),runs/flow-06-freeze.rst
 flow-07a,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir 40% VSS; drc),+19.2 (SS func),0.0,+9.7 (FF),not kept,"0 router; 20,415 DRC (M5.W.3)",39413 (54.8%),runs/flow-07-grid.rst
 flow-07b,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir 29.7% VSS),+30.8 (SS func),0.0,+8.1 (FF shift),"24 edges listed, none short",0 router; 0 DRC,39441 (54.9%),runs/flow-07-grid.rst
+ci-place-07,frozen RTL (DECIM_MULTIPLIERS 6),place (CI from a clean checkout of commit 5d054bc),-85.1,-7670.5,-0.4 (before hold repair),,not run,,make timing in CI
