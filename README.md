@@ -22,7 +22,7 @@ under State. Run records are in [runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +30.8 ps routed (func, SS); +15.8 ps after the tree in the flow's estimate; -85.1 ps placed with ideal clocks | sign-off, flow-07b; flow log; CI placement |
+| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +30.8 ps routed (func, SS); +15.8 ps after the tree in the flow's estimate; -85.1 ps placed with ideal clocks | sign-off, flow-07b; flow log; CI placement (ci-place-07) |
 | Hold | 8 ps uncertainty, FF too | worst hold slack +8.1 ps (shift, FF; +10.1 ps in func) | sign-off, flow-07b |
 | Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-07b |
 | Scan shift | 100 MHz on both clocks, 12 chains | 12 chains, 30,784 scan flops, 10 synchronizer flops off them | sign-off slack; `make check-layout`; `make scan-shift` |
