@@ -17,7 +17,7 @@ RTL_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('d
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/prach/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/prach/base
 
-.PHONY: all platform synth floorplan place cts grt route final gds clock-report image handoff signoff timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow
+.PHONY: all platform synth floorplan place cts grt route final gds clock-report read-path image handoff signoff timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow
 all: place
 
 # Content stamps
@@ -142,6 +142,13 @@ $(BUILD)/results/final/clock_tree_%.rpt: $(BUILD)/results/final/prach.def flow/r
 	PRACH_ROOT=$(CURDIR) PRACH_SDC=$(abspath constraints/prach.func.sdc) $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl
 	head -20 $@
 
+# Store read path of the routed layout at the slow corner
+read-path: $(BUILD)/results/final/read_path.rpt
+$(BUILD)/results/final/read_path.rpt: $(BUILD)/results/final/prach.def flow/report_read_path.tcl flow/read_layout.tcl
+	LAYOUT_CORNER=SS LAYOUT_DEF=$(abspath $<) READ_PATH_SPEF=$(abspath $(ORFS_RESULTS)/6_final.spef) READ_PATH_REPORT=$(abspath $@) \
+	PRACH_ROOT=$(CURDIR) PRACH_SDC=$(abspath constraints/prach.func.sdc) $(LAYOUT_SCRIPT) flow/report_read_path.tcl
+	sed -n '/^Read data/,/^Worst path/p;/^Address register/,/^Worst path/p' $@
+
 # Picture of the routed layout for the documents, drawn by OpenROAD
 PICTURE = openroad -exit -threads $(THREADS)
 IMAGE := doc/images/layout.png
@@ -153,30 +160,75 @@ $(IMAGE): $(BUILD)/results/final/prach.def flow/layout_image.tcl
 	convert $(BUILD)/image/layout.png -resize 720x -colors 64 $@
 	test $$(stat -c %s $@) -lt 300000
 
-# Hand-off views: GDS, abstract, netlist, and timing, parasitics and
-# constraints of each corner and mode
-HANDOFF := build/handoff
+# Hand-off views of the final layout
+# Each timing view is written in a session of its own corner, because a
+# session with several corners gives every view the slow clock-to-output.
+HANDOFF ?= build/handoff
+HANDOFF_LAYOUT := $(BUILD)/results/final
 HANDOFF_CORNERS := SS TT FF
-handoff: $(HANDOFF)/prach.lef
-$(HANDOFF)/prach.lef: $(BUILD)/results/final/prach.gds flow/handoff_views.tcl flow/read_layout.tcl constraints/prach.func.sdc \
-	constraints/prach.shift.sdc constraints/prach.common.sdc
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/views_sdc
-	cp $(BUILD)/results/final/prach.gds $(BUILD)/results/final/prach.v $(HANDOFF)/
-	cp constraints/prach.func.sdc $(HANDOFF)/views_sdc/
-	sed '/set_driving_cell/d' constraints/prach.common.sdc > $(HANDOFF)/views_sdc/prach.common.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  if [ $$corner = TT ]; then export HANDOFF_ABSTRACT=1; else unset HANDOFF_ABSTRACT; fi; \
-	  LAYOUT_CORNER=$$corner LAYOUT_DEF=$(abspath $(BUILD)/results/final/prach.def) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	  HANDOFF_SDC=$(abspath $(HANDOFF)/views_sdc/prach.func.sdc) PRACH_ROOT=$(CURDIR) \
-	  $(LAYOUT_SCRIPT) flow/handoff_views.tcl || exit 1; \
-	done
-	for mode in func shift; do \
-	  LAYOUT_CORNER=TT LAYOUT_DEF=$(abspath $(BUILD)/results/final/prach.def) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints)/prach.$$mode.sdc PRACH_ROOT=$(CURDIR) \
-	  $(LAYOUT_SCRIPT) flow/handoff_views.tcl || exit 1; \
-	done
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,prach.gds prach.v prach.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),prach_$(corner).lib prach_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),prach.$(mode).sdc))
+HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/read_layout.tcl
+HANDOFF_SESSION = PRACH_ROOT=$(CURDIR) LAYOUT_DEF=$(abspath $(HANDOFF_LAYOUT)/prach.def) $(LAYOUT_SCRIPT) flow/handoff_views.tcl
+
+# Abstract of a routed layout: $(call write_abstract,DEF,LEF)
+write_abstract = HANDOFF_STEP=abstract LAYOUT_CORNER=TT LAYOUT_DEF=$(abspath $1) HANDOFF_LEF=$(abspath $2) PRACH_ROOT=$(CURDIR) \
+	$(LAYOUT_SCRIPT) flow/handoff_views.tcl
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/logs/corners.log handoff-pins
 	ls -l $(HANDOFF)
+
+# Copy the GDS
+$(HANDOFF)/prach.gds: $(HANDOFF_LAYOUT)/prach.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Copy the netlist, and stop if it has no scan flops
+$(HANDOFF)/prach.v: $(HANDOFF_LAYOUT)/prach.gds
+	mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/prach.v $@
+	scan_flops=$$(grep -c '^ *SDFH' $@ || true); echo "handoff: $$scan_flops scan flops in $@"; test $$scan_flops -gt 0
+
+# Write the abstract
+$(HANDOFF)/prach.lef: $(HANDOFF_LAYOUT)/prach.gds $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF)/logs
+	rm -f $@
+	$(call write_abstract,$(HANDOFF_LAYOUT)/prach.def,$@) 2>&1 | tee $(HANDOFF)/logs/abstract.log || { rm -f $@; exit 1; }
+
+# Drop the driving cell from the functional constraints for the timing views
+# Stop where a driving cell is left, or where a dropped line went on to the
+# next one.
+$(HANDOFF)/model/prach.func.sdc: constraints/prach.func.sdc constraints/prach.common.sdc
+	mkdir -p $(@D)
+	! grep -n 'set_driving_cell.*\\$$' $^
+	for file in $^; do sed '/^\s*set_driving_cell /d' $$file > $(@D)/$$(basename $$file); done
+	! grep -n set_driving_cell $(@D)/*.sdc
+
+# Extract each corner's parasitics and write its timing view
+$(HANDOFF)/prach_%.lib $(HANDOFF)/prach_%.spef: $(HANDOFF_LAYOUT)/prach.gds $(HANDOFF)/model/prach.func.sdc $(HANDOFF_SCRIPTS)
+	mkdir -p $(HANDOFF)/logs
+	rm -f $(HANDOFF)/prach_$*.lib $(HANDOFF)/prach_$*.spef
+	HANDOFF_STEP=corner LAYOUT_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF)/model/prach.func.sdc) \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF)/prach_$*.spef) HANDOFF_LIB=$(abspath $(HANDOFF)/prach_$*.lib) \
+	  $(HANDOFF_SESSION) 2>&1 | tee $(HANDOFF)/logs/corner_$*.log \
+	  && test -s $(HANDOFF)/prach_$*.lib && test -s $(HANDOFF)/prach_$*.spef \
+	  || { rm -f $(HANDOFF)/prach_$*.lib $(HANDOFF)/prach_$*.spef; exit 1; }
+
+# Write each mode's constraints as timed at the slow corner
+$(HANDOFF)/prach.%.sdc: $(HANDOFF)/prach_SS.spef constraints/prach.%.sdc constraints/prach.common.sdc $(HANDOFF_SCRIPTS)
+	rm -f $@
+	HANDOFF_STEP=mode HANDOFF_MODE=$* LAYOUT_CORNER=SS HANDOFF_SDC=$(abspath constraints/prach.$*.sdc) \
+	  HANDOFF_SPEF=$(abspath $<) HANDOFF_CONSTRAINTS=$(abspath $@) \
+	  $(HANDOFF_SESSION) 2>&1 | tee $(HANDOFF)/logs/mode_$*.log \
+	  && test -s $@ || { rm -f $@; exit 1; }
+
+# Compare the clock-to-output of the timing views, slowest corner first
+$(HANDOFF)/logs/corners.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/prach_$(corner).lib)
+	HANDOFF_STEP=compare HANDOFF_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(abspath $(HANDOFF)/prach_$(corner).lib))" \
+	  $(LAYOUT_SCRIPT) flow/handoff_views.tcl 2>&1 | tee $@.new
+	mv $@.new $@
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/results $(BUILD)/stamps

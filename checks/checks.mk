@@ -16,14 +16,15 @@ FINAL_GDS ?= $(word 2,$(FINAL_FILES))
 FINAL_NETLIST ?= $(FINAL_DEF:.def=.v)
 
 .PHONY: own-checks own-checks-demo scan-shift scan-shift-demo reset-state reset-state-demo \
-	store-latency store-latency-demo final-targets final-targets-demo final-layout final-withdrawn
+	store-latency store-latency-demo final-targets final-targets-demo final-layout final-withdrawn \
+	pin-order pin-order-demo handoff-pins
 
 .NOTPARALLEL: own-checks own-checks-demo
 
-own-checks: scan-shift reset-state store-latency final-targets final-layout final-withdrawn
+own-checks: scan-shift reset-state store-latency final-targets final-layout final-withdrawn pin-order
 	@echo "own checks: PASS"
 
-own-checks-demo: scan-shift-demo reset-state-demo store-latency-demo final-targets-demo
+own-checks-demo: scan-shift-demo reset-state-demo store-latency-demo final-targets-demo pin-order-demo
 	@echo "own checks: every demonstration failed as it should"
 
 # Cell models
@@ -130,3 +131,35 @@ final-layout: $(PLATFORM_DIR)/.ready
 final-withdrawn:
 	python3 flow/check_withdrawn.py $(FINAL_NETLIST) $(FINAL_GDS) || { echo "final withdrawn: FAIL"; exit 1; }
 	echo "final withdrawn: PASS"
+
+# South pin order of an abstract and a GDS against the interface
+# specification: $(call pin_order,LEF,GDS,FOLDER)
+pin_order = mkdir -p $3 \
+	&& python3 checks/pin_order.py --order doc/interface.rst --lef $1 --gds $2 2>&1 | tee $3/pin_order.log \
+	&& grep -q '^pin order: PASS' $3/pin_order.log
+
+# Abstract of a layout for the pin check: $(call pin_abstract,DEF,FOLDER)
+pin_abstract = mkdir -p $2 && rm -f $2/prach.lef \
+	&& echo "pin order: abstract of $1" \
+	&& { $(call write_abstract,$1,$2/prach.lef) > $2/abstract.log 2>&1 || { tail -20 $2/abstract.log; exit 1; }; }
+
+# Abstract of the final layout and its GDS
+pin-order: $(PLATFORM_DIR)/.ready
+	$(call pin_abstract,$(FINAL_DEF),$(CHECK_BUILD)/pins)
+	$(call pin_order,$(CHECK_BUILD)/pins/prach.lef,$(FINAL_GDS),$(CHECK_BUILD)/pins)
+
+# Hand-off abstract and GDS, for make handoff
+handoff-pins: $(HANDOFF)/prach.lef $(HANDOFF)/prach.gds
+	$(call pin_order,$(HANDOFF)/prach.lef,$(HANDOFF)/prach.gds,$(HANDOFF)/logs)
+
+# Show the pin check failing on an abstract with the MSB of stream 0's I and
+# the LSB of its Q swapped
+pin-order-demo: $(PLATFORM_DIR)/.ready
+	$(call pin_abstract,$(FINAL_DEF),$(CHECK_BUILD)/demo/pins)
+	sed -e '/^  \(PIN\|END\) sample_tdata\[15\]$$/{s/15/16/;b}' -e '/^  \(PIN\|END\) sample_tdata\[16\]$$/s/16/15/' \
+	  $(CHECK_BUILD)/demo/pins/prach.lef > $(CHECK_BUILD)/demo/pins/swapped.lef
+	test $$(diff $(CHECK_BUILD)/demo/pins/prach.lef $(CHECK_BUILD)/demo/pins/swapped.lef | grep -c '^>') -eq 4
+	if $(call pin_order,$(CHECK_BUILD)/demo/pins/swapped.lef,$(FINAL_GDS),$(CHECK_BUILD)/demo/pins); then \
+	  echo "pin-order-demo: FAIL the spoiled abstract passed"; exit 1; fi
+	grep '^pin order: FAIL abstract: south pin' $(CHECK_BUILD)/demo/pins/pin_order.log
+	echo "pin-order-demo: PASS the spoiled abstract failed"

@@ -59,8 +59,13 @@ Checks
      - No 256x256 memory named in the netlist or the GDS
      - Files checked and withdrawn names found
      - Shown by ``check-withdrawn-demo``
+   * - ``pin-order``
+     - The abstract's south pins and the GDS pin labels stand west to east
+       in the fabric's order of :doc:`interface`
+     - Pin count, first and last x and layer, for each view
+     - Two neighbouring south pins of the abstract swapped
 
-Run ``make own-checks-demo`` to see each of the first four checks fail on
+Run ``make own-checks-demo`` to see each check with a spoiled input fail on
 its spoiled input. A demonstration passes only when its check fails with the
 expected ``FAIL`` line, and it also fails when the spoiling edit did not
 change the input.

@@ -28,6 +28,7 @@ cells.
    verification
    checks
    integration
+   rebank
    design_review
 
 Data flow
