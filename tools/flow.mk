@@ -27,3 +27,6 @@ EQUIVALENCE = bash tools/equivalence.sh
 # Log lines that fail a stage: a constraint that matched nothing
 LAYOUT_SDC_MISSES = \[WARNING STA-[0-9]+\].*(not found|no matching)
 SYNTH_SDC_MISSES = \[SDC-00[0-9]\].*(matches nothing|no object|not found)
+
+# Settings of the layout tool's repair, sourced by the flow's repair hooks
+export REPAIR_SETTINGS_TCL = $(abspath tools/repair_settings.tcl)
