@@ -30,7 +30,11 @@ add_pdn_connect -grid core -layers {M2 M8} -cut_pitch {0.114 0.114} -max_columns
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro supply pins on M4, joined to the M9 straps above them
+# Macro supply pins on M4
+# The memories obstruct M1 to M4 only, so the M8 straps run on over them and
+# carry current sideways along the macro row and the east column. A macro
+# grid that reaches M9 would cut every M8 strap at every memory, so this
+# pass joins the M4 pins only to the M8 straps that lie over them.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -38,4 +42,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -macro -cells [lsort -unique $macro_masters] -name macros -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.114 0.114} -max_columns 4
+pdngen
+
+# Stacks from every M4 supply stripe to the M9 straps of its net
+# A second pass over the built wires adds a stack at each crossing with an
+# M9 strap of the same net, except where an M8 strap of the other net lies
+# in the way.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing
+add_pdn_connect -grid existing_grid -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4

@@ -19,6 +19,7 @@ proc prach_box_name {box} {
 }
 
 set added 0
+set placed {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set m9_centres {}
@@ -119,24 +120,32 @@ foreach net_name {VDD VSS} {
       error "rail_vias: the $net_name stack at ([expr {$x * $to_um}], [expr {$y * $to_um}]) is under no M8 strap"
     }
     lassign $strap x1 y1 x2 y2
+
+    # Keep to the rail of this stack, since the straps run on over the
+    # memories and one strap lies over several rails in a row
+    set rail {}
+    foreach box $m2_boxes {
+      lassign $box rx1 ry1 rx2 ry2
+      if {$x >= $rx1 && $x <= $rx2 && $y >= $ry1 && $y <= $ry2} {
+        set rail $box
+        break
+      }
+    }
+    if {$rail eq {}} {
+      error "rail_vias: the $net_name stack at ([expr {$x * $to_um}], [expr {$y * $to_um}]) is on no rail"
+    }
+    lassign $rail rx1 ry1 rx2 ry2
     set margin [expr {int(1.0 / $to_um)}]
     set offset [expr {int(1.35 / $to_um)}]
     foreach strap_centre $m9_centres {
       set centre [expr {$strap_centre + $offset}]
-      if {$centre < $x1 + $margin || $centre > $x2 - $margin || abs($centre - $x) < 2 * $margin} {
+      if {$centre < max($x1, $rx1) + $margin || $centre > min($x2, $rx2) - $margin || abs($centre - $x) < 2 * $margin} {
         continue
       }
-      set on_rail 0
-      foreach box $m2_boxes {
-        lassign $box rx1 ry1 rx2 ry2
-        if {$centre - $margin >= $rx1 && $centre + $margin <= $rx2 && $y >= $ry1 && $y <= $ry2} {
-          set on_rail 1
-          break
-        }
-      }
-      if {!$on_rail} {
+      if {[dict exists $placed "$centre $y"]} {
         continue
       }
+      dict set placed "$centre $y" 1
       foreach box $template_vias {
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
