@@ -148,22 +148,38 @@ that bound applies to them.
 Power
 -----
 
-The block has one supply, ``VDD`` at 0.63 V at the slow corner, and ground
-``VSS``. Its power pins are the M9 straps, 0.8 um wide and running the full
-core height. ``VDD`` straps are centred at x = 6.21 um + 5.4 um n, and
-``VSS`` straps at x = 3.51 um + 5.4 um n. M8 straps of 0.4 um, a pair
-every 5.4 um, join them to each other and to the rails, which run on M1 and
-M2 in every row. There is no
+The block has one supply, ``VDD``, and ground ``VSS``. Its power pins are
+the M9 straps, 0.8 um wide and running the full core height. ``VDD`` straps
+are centred at x = 6.21 um + 5.4 um n, and ``VSS`` straps at x = 3.51 um +
+5.4 um n. M8 straps of 0.4 um, a pair every 5.4 um, run the full core width,
+over the memories too, and join the M9 straps to each other, to the rails on
+M1 and M2 in every row and to the memories' supply pins on M4. There is no
 supply metal on M3 to M7, and no signal on M8 or M9. The free sites of the
 rows hold the platform's decap and filler cells.
 
-Feed both nets from above, at many points along the M9 straps. The static
-drop analysis of the sign-off assumes bumps of 16 um on a 50 um grid for
-each net, the ``VSS`` grid offset by half a pitch in both directions, each
-feeding the straps under it (``flow/power_sources.py`` writes these points).
-A coarser feed, or one at the straps' ends only, gives a larger drop. The
-3% drop limit applies to the block and the SoC grid together, so the share
-left to the SoC is 3% less the block's figure in the sign-off report.
+The SoC feeds each copy through flip-chip bumps over the block, because the
+block's top metal is the SoC's last routing layer and a copy has no pads of
+its own. The sign-off's drop analysis assumes the following feed, and you
+must provide at least this much:
+
+* Bumps of 16 um, on a 50 um pitch in x and in y for each net.
+* The ``VSS`` array offset from the ``VDD`` array by half a pitch in both
+  directions, so that the columns of the two nets alternate every 25 um
+  and so do the rows.
+* The array centred on the block's outline. Its columns then stand at
+  x = 9.868 um + 25 um n (``VDD`` first, at the west edge) and its rows at
+  y = 20.230 um + 25 um m (``VDD`` first, at the south edge), 28 bumps of
+  each net in all. Steps of 350 um between copies (seven pitches) keep this
+  alignment for every copy.
+* Each bump joined to every M9 strap of its net that runs under it.
+
+A centred array reaches every edge of the block with both nets, within
+35 um in x and 45 um in y, so the memories at the north and east edges are
+fed as well as the logic. ``flow/power_sources.py`` writes the feed points
+of this array from the final DEF into the sign-off configuration. A coarser
+feed, or one at the straps' ends only, gives a larger drop. The 3% drop
+limit applies to the block and the SoC grid together, so the share left to
+the SoC is 3% less the block's figure in the sign-off report.
 
 Hand-off views
 --------------

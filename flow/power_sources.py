@@ -4,13 +4,15 @@
 import re
 import sys
 
-# Bumps of 16 um stand on a 50 um grid for each rail, VSS staggered by half
-# a pitch against VDD. Each bump feeds the M9 straps of its net that run
-# under it, at three points along each strap.
+# The SoC centres each copy on its bump array: bumps of 16 um on a 50 um
+# pitch for each net, VSS half a pitch from VDD in both directions, so that
+# the columns of the two nets alternate every 25 um across the whole block,
+# and so do the rows. Each bump feeds the M9 straps of its net that run under
+# it, at three points along each strap.
 PAD_UM = 16.0
 PITCH_UM = 50.0
-FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 ALONG_UM = (-6.0, 0.0, 6.0)
+NETS = ("VDD", "VSS")
 
 
 def straps(def_path):
@@ -28,36 +30,59 @@ def straps(def_path):
                 if text.startswith("- "):
                     net = text.split()[1]
                 match = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( \S+ (\d+) \)", text)
-                if match and net in FIRST:
+                if match and net in NETS:
                     x, bottom, top = (int(value) / 1000.0 for value in match.groups())
                     found.setdefault(net, []).append((x, bottom, top))
     return found
 
 
+def die_size(def_path):
+    with open(def_path) as stream:
+        for line in stream:
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                x1, y1, x2, y2 = (int(value) / 1000.0 for value in match.groups())
+                return x2 - x1, y2 - y1
+    return None
+
+
+def centred(length):
+    """Bump centres of both nets along one edge, every half pitch, whose pads lie inside"""
+    step = PITCH_UM / 2
+    count = int((length - PAD_UM) // step) + 1
+    first = (length - (count - 1) * step) / 2
+    return [first + index * step for index in range(count)]
+
+
 def main(def_path):
     found = straps(def_path)
+    size = die_size(def_path)
+    if size is None:
+        print(f"power_sources: no DIEAREA in {def_path}", file=sys.stderr)
+        return 1
+    columns = centred(size[0])
+    rows = centred(size[1])
     print("[power.sources]")
-    for net, (first_x, first_y) in FIRST.items():
+    for parity, net in enumerate(NETS):
         if net not in found:
             print(f"power_sources: no M9 strap of {net} in {def_path}", file=sys.stderr)
             return 1
-        right = max(x for x, _, _ in found[net])
-        top = min(top for _, _, top in found[net])
         points = []
-        pad_y = first_y
-        while pad_y + PAD_UM / 2 <= top:
-            pad_x = first_x
-            while pad_x - PAD_UM / 2 <= right:
-                for x, bottom, strap_top in sorted(found[net]):
-                    if abs(x - pad_x) <= PAD_UM / 2:
-                        points += [f'["M9", {x:.3f}, {pad_y + along:.3f}]' for along in ALONG_UM]
-                pad_x += PITCH_UM
-            pad_y += PITCH_UM
+        bumps = 0
+        for pad_y in rows[parity::2]:
+            for pad_x in columns[parity::2]:
+                under = [x for x, bottom, top in sorted(found[net])
+                         if abs(x - pad_x) <= PAD_UM / 2 and bottom <= pad_y - PAD_UM / 2 and top >= pad_y + PAD_UM / 2]
+                if not under:
+                    print(f"power_sources: no {net} strap under the bump at ({pad_x:.3f}, {pad_y:.3f})", file=sys.stderr)
+                    return 1
+                points += [f'["M9", {x:.3f}, {pad_y + along:.3f}]' for x in under for along in ALONG_UM]
+                bumps += 1
         print(f"{net} = [")
         for index in range(0, len(points), 4):
             print("  " + ", ".join(points[index:index + 4]) + ",")
         print("]")
-        print(f"power_sources: {len(points)} feed points on {net}", file=sys.stderr)
+        print(f"power_sources: {bumps} bumps and {len(points)} feed points on {net}", file=sys.stderr)
     return 0
 
 

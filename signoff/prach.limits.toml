@@ -75,3 +75,10 @@ max = 25000
 [[goal]]
 figure = "bench_max_sample_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze by 53% utilization of the frozen design's
+# placed area: die 344.736 x 215.460 um at 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 73906
+max = 74277

@@ -80,128 +80,140 @@ scheme = "qualified"
 from = ["u_regs.clk_status_word"]
 reason = "held stable from status request to acknowledge, and taken in reg_clk only when the synchronized request rises"
 
-# Static drop at the workload's power, fed by bumps of 16 um on a 50 um grid
-# for each net, VSS staggered by half a pitch. flow/power_sources.py writes
-# the points, three along each M9 strap under a bump.
+# Static drop at the workload's power, fed by the SoC's bumps as the
+# integration notes (Power) describe them. flow/power_sources.py wrote the
+# points from the final DEF, three along each M9 strap under a bump.
 [power]
 mode = "func"
 
 [power.sources]
 VDD = [
-  ["M9", 17.010, 19.000], ["M9", 17.010, 25.000], ["M9", 17.010, 31.000], ["M9", 22.410, 19.000],
-  ["M9", 22.410, 25.000], ["M9", 22.410, 31.000], ["M9", 27.810, 19.000], ["M9", 27.810, 25.000],
-  ["M9", 27.810, 31.000], ["M9", 71.010, 19.000], ["M9", 71.010, 25.000], ["M9", 71.010, 31.000],
-  ["M9", 76.410, 19.000], ["M9", 76.410, 25.000], ["M9", 76.410, 31.000], ["M9", 81.810, 19.000],
-  ["M9", 81.810, 25.000], ["M9", 81.810, 31.000], ["M9", 119.610, 19.000], ["M9", 119.610, 25.000],
-  ["M9", 119.610, 31.000], ["M9", 125.010, 19.000], ["M9", 125.010, 25.000], ["M9", 125.010, 31.000],
-  ["M9", 130.410, 19.000], ["M9", 130.410, 25.000], ["M9", 130.410, 31.000], ["M9", 168.210, 19.000],
-  ["M9", 168.210, 25.000], ["M9", 168.210, 31.000], ["M9", 173.610, 19.000], ["M9", 173.610, 25.000],
-  ["M9", 173.610, 31.000], ["M9", 179.010, 19.000], ["M9", 179.010, 25.000], ["M9", 179.010, 31.000],
-  ["M9", 222.210, 19.000], ["M9", 222.210, 25.000], ["M9", 222.210, 31.000], ["M9", 227.610, 19.000],
-  ["M9", 227.610, 25.000], ["M9", 227.610, 31.000], ["M9", 270.810, 19.000], ["M9", 270.810, 25.000],
-  ["M9", 270.810, 31.000], ["M9", 276.210, 19.000], ["M9", 276.210, 25.000], ["M9", 276.210, 31.000],
-  ["M9", 281.610, 19.000], ["M9", 281.610, 25.000], ["M9", 281.610, 31.000], ["M9", 319.410, 19.000],
-  ["M9", 319.410, 25.000], ["M9", 319.410, 31.000], ["M9", 324.810, 19.000], ["M9", 324.810, 25.000],
-  ["M9", 324.810, 31.000], ["M9", 330.210, 19.000], ["M9", 330.210, 25.000], ["M9", 330.210, 31.000],
-  ["M9", 17.010, 69.000], ["M9", 17.010, 75.000], ["M9", 17.010, 81.000], ["M9", 22.410, 69.000],
-  ["M9", 22.410, 75.000], ["M9", 22.410, 81.000], ["M9", 27.810, 69.000], ["M9", 27.810, 75.000],
-  ["M9", 27.810, 81.000], ["M9", 71.010, 69.000], ["M9", 71.010, 75.000], ["M9", 71.010, 81.000],
-  ["M9", 76.410, 69.000], ["M9", 76.410, 75.000], ["M9", 76.410, 81.000], ["M9", 81.810, 69.000],
-  ["M9", 81.810, 75.000], ["M9", 81.810, 81.000], ["M9", 119.610, 69.000], ["M9", 119.610, 75.000],
-  ["M9", 119.610, 81.000], ["M9", 125.010, 69.000], ["M9", 125.010, 75.000], ["M9", 125.010, 81.000],
-  ["M9", 130.410, 69.000], ["M9", 130.410, 75.000], ["M9", 130.410, 81.000], ["M9", 168.210, 69.000],
-  ["M9", 168.210, 75.000], ["M9", 168.210, 81.000], ["M9", 173.610, 69.000], ["M9", 173.610, 75.000],
-  ["M9", 173.610, 81.000], ["M9", 179.010, 69.000], ["M9", 179.010, 75.000], ["M9", 179.010, 81.000],
-  ["M9", 222.210, 69.000], ["M9", 222.210, 75.000], ["M9", 222.210, 81.000], ["M9", 227.610, 69.000],
-  ["M9", 227.610, 75.000], ["M9", 227.610, 81.000], ["M9", 270.810, 69.000], ["M9", 270.810, 75.000],
-  ["M9", 270.810, 81.000], ["M9", 276.210, 69.000], ["M9", 276.210, 75.000], ["M9", 276.210, 81.000],
-  ["M9", 281.610, 69.000], ["M9", 281.610, 75.000], ["M9", 281.610, 81.000], ["M9", 319.410, 69.000],
-  ["M9", 319.410, 75.000], ["M9", 319.410, 81.000], ["M9", 324.810, 69.000], ["M9", 324.810, 75.000],
-  ["M9", 324.810, 81.000], ["M9", 330.210, 69.000], ["M9", 330.210, 75.000], ["M9", 330.210, 81.000],
-  ["M9", 17.010, 119.000], ["M9", 17.010, 125.000], ["M9", 17.010, 131.000], ["M9", 22.410, 119.000],
-  ["M9", 22.410, 125.000], ["M9", 22.410, 131.000], ["M9", 27.810, 119.000], ["M9", 27.810, 125.000],
-  ["M9", 27.810, 131.000], ["M9", 71.010, 119.000], ["M9", 71.010, 125.000], ["M9", 71.010, 131.000],
-  ["M9", 76.410, 119.000], ["M9", 76.410, 125.000], ["M9", 76.410, 131.000], ["M9", 81.810, 119.000],
-  ["M9", 81.810, 125.000], ["M9", 81.810, 131.000], ["M9", 119.610, 119.000], ["M9", 119.610, 125.000],
-  ["M9", 119.610, 131.000], ["M9", 125.010, 119.000], ["M9", 125.010, 125.000], ["M9", 125.010, 131.000],
-  ["M9", 130.410, 119.000], ["M9", 130.410, 125.000], ["M9", 130.410, 131.000], ["M9", 168.210, 119.000],
-  ["M9", 168.210, 125.000], ["M9", 168.210, 131.000], ["M9", 173.610, 119.000], ["M9", 173.610, 125.000],
-  ["M9", 173.610, 131.000], ["M9", 179.010, 119.000], ["M9", 179.010, 125.000], ["M9", 179.010, 131.000],
-  ["M9", 222.210, 119.000], ["M9", 222.210, 125.000], ["M9", 222.210, 131.000], ["M9", 227.610, 119.000],
-  ["M9", 227.610, 125.000], ["M9", 227.610, 131.000], ["M9", 270.810, 119.000], ["M9", 270.810, 125.000],
-  ["M9", 270.810, 131.000], ["M9", 276.210, 119.000], ["M9", 276.210, 125.000], ["M9", 276.210, 131.000],
-  ["M9", 281.610, 119.000], ["M9", 281.610, 125.000], ["M9", 281.610, 131.000], ["M9", 319.410, 119.000],
-  ["M9", 319.410, 125.000], ["M9", 319.410, 131.000], ["M9", 324.810, 119.000], ["M9", 324.810, 125.000],
-  ["M9", 324.810, 131.000], ["M9", 330.210, 119.000], ["M9", 330.210, 125.000], ["M9", 330.210, 131.000],
-  ["M9", 17.010, 169.000], ["M9", 17.010, 175.000], ["M9", 17.010, 181.000], ["M9", 22.410, 169.000],
-  ["M9", 22.410, 175.000], ["M9", 22.410, 181.000], ["M9", 27.810, 169.000], ["M9", 27.810, 175.000],
-  ["M9", 27.810, 181.000], ["M9", 71.010, 169.000], ["M9", 71.010, 175.000], ["M9", 71.010, 181.000],
-  ["M9", 76.410, 169.000], ["M9", 76.410, 175.000], ["M9", 76.410, 181.000], ["M9", 81.810, 169.000],
-  ["M9", 81.810, 175.000], ["M9", 81.810, 181.000], ["M9", 119.610, 169.000], ["M9", 119.610, 175.000],
-  ["M9", 119.610, 181.000], ["M9", 125.010, 169.000], ["M9", 125.010, 175.000], ["M9", 125.010, 181.000],
-  ["M9", 130.410, 169.000], ["M9", 130.410, 175.000], ["M9", 130.410, 181.000], ["M9", 168.210, 169.000],
-  ["M9", 168.210, 175.000], ["M9", 168.210, 181.000], ["M9", 173.610, 169.000], ["M9", 173.610, 175.000],
-  ["M9", 173.610, 181.000], ["M9", 179.010, 169.000], ["M9", 179.010, 175.000], ["M9", 179.010, 181.000],
-  ["M9", 222.210, 169.000], ["M9", 222.210, 175.000], ["M9", 222.210, 181.000], ["M9", 227.610, 169.000],
-  ["M9", 227.610, 175.000], ["M9", 227.610, 181.000], ["M9", 270.810, 169.000], ["M9", 270.810, 175.000],
-  ["M9", 270.810, 181.000], ["M9", 276.210, 169.000], ["M9", 276.210, 175.000], ["M9", 276.210, 181.000],
-  ["M9", 281.610, 169.000], ["M9", 281.610, 175.000], ["M9", 281.610, 181.000], ["M9", 319.410, 169.000],
-  ["M9", 319.410, 175.000], ["M9", 319.410, 181.000], ["M9", 324.810, 169.000], ["M9", 324.810, 175.000],
-  ["M9", 324.810, 181.000], ["M9", 330.210, 169.000], ["M9", 330.210, 175.000], ["M9", 330.210, 181.000],
+  ["M9", 6.210, 14.230], ["M9", 6.210, 20.230], ["M9", 6.210, 26.230], ["M9", 11.610, 14.230],
+  ["M9", 11.610, 20.230], ["M9", 11.610, 26.230], ["M9", 17.010, 14.230], ["M9", 17.010, 20.230],
+  ["M9", 17.010, 26.230], ["M9", 54.810, 14.230], ["M9", 54.810, 20.230], ["M9", 54.810, 26.230],
+  ["M9", 60.210, 14.230], ["M9", 60.210, 20.230], ["M9", 60.210, 26.230], ["M9", 65.610, 14.230],
+  ["M9", 65.610, 20.230], ["M9", 65.610, 26.230], ["M9", 103.410, 14.230], ["M9", 103.410, 20.230],
+  ["M9", 103.410, 26.230], ["M9", 108.810, 14.230], ["M9", 108.810, 20.230], ["M9", 108.810, 26.230],
+  ["M9", 114.210, 14.230], ["M9", 114.210, 20.230], ["M9", 114.210, 26.230], ["M9", 152.010, 14.230],
+  ["M9", 152.010, 20.230], ["M9", 152.010, 26.230], ["M9", 157.410, 14.230], ["M9", 157.410, 20.230],
+  ["M9", 157.410, 26.230], ["M9", 162.810, 14.230], ["M9", 162.810, 20.230], ["M9", 162.810, 26.230],
+  ["M9", 206.010, 14.230], ["M9", 206.010, 20.230], ["M9", 206.010, 26.230], ["M9", 211.410, 14.230],
+  ["M9", 211.410, 20.230], ["M9", 211.410, 26.230], ["M9", 216.810, 14.230], ["M9", 216.810, 20.230],
+  ["M9", 216.810, 26.230], ["M9", 254.610, 14.230], ["M9", 254.610, 20.230], ["M9", 254.610, 26.230],
+  ["M9", 260.010, 14.230], ["M9", 260.010, 20.230], ["M9", 260.010, 26.230], ["M9", 265.410, 14.230],
+  ["M9", 265.410, 20.230], ["M9", 265.410, 26.230], ["M9", 303.210, 14.230], ["M9", 303.210, 20.230],
+  ["M9", 303.210, 26.230], ["M9", 308.610, 14.230], ["M9", 308.610, 20.230], ["M9", 308.610, 26.230],
+  ["M9", 314.010, 14.230], ["M9", 314.010, 20.230], ["M9", 314.010, 26.230], ["M9", 6.210, 64.230],
+  ["M9", 6.210, 70.230], ["M9", 6.210, 76.230], ["M9", 11.610, 64.230], ["M9", 11.610, 70.230],
+  ["M9", 11.610, 76.230], ["M9", 17.010, 64.230], ["M9", 17.010, 70.230], ["M9", 17.010, 76.230],
+  ["M9", 54.810, 64.230], ["M9", 54.810, 70.230], ["M9", 54.810, 76.230], ["M9", 60.210, 64.230],
+  ["M9", 60.210, 70.230], ["M9", 60.210, 76.230], ["M9", 65.610, 64.230], ["M9", 65.610, 70.230],
+  ["M9", 65.610, 76.230], ["M9", 103.410, 64.230], ["M9", 103.410, 70.230], ["M9", 103.410, 76.230],
+  ["M9", 108.810, 64.230], ["M9", 108.810, 70.230], ["M9", 108.810, 76.230], ["M9", 114.210, 64.230],
+  ["M9", 114.210, 70.230], ["M9", 114.210, 76.230], ["M9", 152.010, 64.230], ["M9", 152.010, 70.230],
+  ["M9", 152.010, 76.230], ["M9", 157.410, 64.230], ["M9", 157.410, 70.230], ["M9", 157.410, 76.230],
+  ["M9", 162.810, 64.230], ["M9", 162.810, 70.230], ["M9", 162.810, 76.230], ["M9", 206.010, 64.230],
+  ["M9", 206.010, 70.230], ["M9", 206.010, 76.230], ["M9", 211.410, 64.230], ["M9", 211.410, 70.230],
+  ["M9", 211.410, 76.230], ["M9", 216.810, 64.230], ["M9", 216.810, 70.230], ["M9", 216.810, 76.230],
+  ["M9", 254.610, 64.230], ["M9", 254.610, 70.230], ["M9", 254.610, 76.230], ["M9", 260.010, 64.230],
+  ["M9", 260.010, 70.230], ["M9", 260.010, 76.230], ["M9", 265.410, 64.230], ["M9", 265.410, 70.230],
+  ["M9", 265.410, 76.230], ["M9", 303.210, 64.230], ["M9", 303.210, 70.230], ["M9", 303.210, 76.230],
+  ["M9", 308.610, 64.230], ["M9", 308.610, 70.230], ["M9", 308.610, 76.230], ["M9", 314.010, 64.230],
+  ["M9", 314.010, 70.230], ["M9", 314.010, 76.230], ["M9", 6.210, 114.230], ["M9", 6.210, 120.230],
+  ["M9", 6.210, 126.230], ["M9", 11.610, 114.230], ["M9", 11.610, 120.230], ["M9", 11.610, 126.230],
+  ["M9", 17.010, 114.230], ["M9", 17.010, 120.230], ["M9", 17.010, 126.230], ["M9", 54.810, 114.230],
+  ["M9", 54.810, 120.230], ["M9", 54.810, 126.230], ["M9", 60.210, 114.230], ["M9", 60.210, 120.230],
+  ["M9", 60.210, 126.230], ["M9", 65.610, 114.230], ["M9", 65.610, 120.230], ["M9", 65.610, 126.230],
+  ["M9", 103.410, 114.230], ["M9", 103.410, 120.230], ["M9", 103.410, 126.230], ["M9", 108.810, 114.230],
+  ["M9", 108.810, 120.230], ["M9", 108.810, 126.230], ["M9", 114.210, 114.230], ["M9", 114.210, 120.230],
+  ["M9", 114.210, 126.230], ["M9", 152.010, 114.230], ["M9", 152.010, 120.230], ["M9", 152.010, 126.230],
+  ["M9", 157.410, 114.230], ["M9", 157.410, 120.230], ["M9", 157.410, 126.230], ["M9", 162.810, 114.230],
+  ["M9", 162.810, 120.230], ["M9", 162.810, 126.230], ["M9", 206.010, 114.230], ["M9", 206.010, 120.230],
+  ["M9", 206.010, 126.230], ["M9", 211.410, 114.230], ["M9", 211.410, 120.230], ["M9", 211.410, 126.230],
+  ["M9", 216.810, 114.230], ["M9", 216.810, 120.230], ["M9", 216.810, 126.230], ["M9", 254.610, 114.230],
+  ["M9", 254.610, 120.230], ["M9", 254.610, 126.230], ["M9", 260.010, 114.230], ["M9", 260.010, 120.230],
+  ["M9", 260.010, 126.230], ["M9", 265.410, 114.230], ["M9", 265.410, 120.230], ["M9", 265.410, 126.230],
+  ["M9", 303.210, 114.230], ["M9", 303.210, 120.230], ["M9", 303.210, 126.230], ["M9", 308.610, 114.230],
+  ["M9", 308.610, 120.230], ["M9", 308.610, 126.230], ["M9", 314.010, 114.230], ["M9", 314.010, 120.230],
+  ["M9", 314.010, 126.230], ["M9", 6.210, 164.230], ["M9", 6.210, 170.230], ["M9", 6.210, 176.230],
+  ["M9", 11.610, 164.230], ["M9", 11.610, 170.230], ["M9", 11.610, 176.230], ["M9", 17.010, 164.230],
+  ["M9", 17.010, 170.230], ["M9", 17.010, 176.230], ["M9", 54.810, 164.230], ["M9", 54.810, 170.230],
+  ["M9", 54.810, 176.230], ["M9", 60.210, 164.230], ["M9", 60.210, 170.230], ["M9", 60.210, 176.230],
+  ["M9", 65.610, 164.230], ["M9", 65.610, 170.230], ["M9", 65.610, 176.230], ["M9", 103.410, 164.230],
+  ["M9", 103.410, 170.230], ["M9", 103.410, 176.230], ["M9", 108.810, 164.230], ["M9", 108.810, 170.230],
+  ["M9", 108.810, 176.230], ["M9", 114.210, 164.230], ["M9", 114.210, 170.230], ["M9", 114.210, 176.230],
+  ["M9", 152.010, 164.230], ["M9", 152.010, 170.230], ["M9", 152.010, 176.230], ["M9", 157.410, 164.230],
+  ["M9", 157.410, 170.230], ["M9", 157.410, 176.230], ["M9", 162.810, 164.230], ["M9", 162.810, 170.230],
+  ["M9", 162.810, 176.230], ["M9", 206.010, 164.230], ["M9", 206.010, 170.230], ["M9", 206.010, 176.230],
+  ["M9", 211.410, 164.230], ["M9", 211.410, 170.230], ["M9", 211.410, 176.230], ["M9", 216.810, 164.230],
+  ["M9", 216.810, 170.230], ["M9", 216.810, 176.230], ["M9", 254.610, 164.230], ["M9", 254.610, 170.230],
+  ["M9", 254.610, 176.230], ["M9", 260.010, 164.230], ["M9", 260.010, 170.230], ["M9", 260.010, 176.230],
+  ["M9", 265.410, 164.230], ["M9", 265.410, 170.230], ["M9", 265.410, 176.230], ["M9", 303.210, 164.230],
+  ["M9", 303.210, 170.230], ["M9", 303.210, 176.230], ["M9", 308.610, 164.230], ["M9", 308.610, 170.230],
+  ["M9", 308.610, 176.230], ["M9", 314.010, 164.230], ["M9", 314.010, 170.230], ["M9", 314.010, 176.230],
 ]
 VSS = [
-  ["M9", 46.710, 44.000], ["M9", 46.710, 50.000], ["M9", 46.710, 56.000], ["M9", 52.110, 44.000],
-  ["M9", 52.110, 50.000], ["M9", 52.110, 56.000], ["M9", 57.510, 44.000], ["M9", 57.510, 50.000],
-  ["M9", 57.510, 56.000], ["M9", 95.310, 44.000], ["M9", 95.310, 50.000], ["M9", 95.310, 56.000],
-  ["M9", 100.710, 44.000], ["M9", 100.710, 50.000], ["M9", 100.710, 56.000], ["M9", 106.110, 44.000],
-  ["M9", 106.110, 50.000], ["M9", 106.110, 56.000], ["M9", 143.910, 44.000], ["M9", 143.910, 50.000],
-  ["M9", 143.910, 56.000], ["M9", 149.310, 44.000], ["M9", 149.310, 50.000], ["M9", 149.310, 56.000],
-  ["M9", 154.710, 44.000], ["M9", 154.710, 50.000], ["M9", 154.710, 56.000], ["M9", 192.510, 44.000],
-  ["M9", 192.510, 50.000], ["M9", 192.510, 56.000], ["M9", 197.910, 44.000], ["M9", 197.910, 50.000],
-  ["M9", 197.910, 56.000], ["M9", 203.310, 44.000], ["M9", 203.310, 50.000], ["M9", 203.310, 56.000],
-  ["M9", 246.510, 44.000], ["M9", 246.510, 50.000], ["M9", 246.510, 56.000], ["M9", 251.910, 44.000],
-  ["M9", 251.910, 50.000], ["M9", 251.910, 56.000], ["M9", 257.310, 44.000], ["M9", 257.310, 50.000],
-  ["M9", 257.310, 56.000], ["M9", 295.110, 44.000], ["M9", 295.110, 50.000], ["M9", 295.110, 56.000],
-  ["M9", 300.510, 44.000], ["M9", 300.510, 50.000], ["M9", 300.510, 56.000], ["M9", 305.910, 44.000],
-  ["M9", 305.910, 50.000], ["M9", 305.910, 56.000], ["M9", 46.710, 94.000], ["M9", 46.710, 100.000],
-  ["M9", 46.710, 106.000], ["M9", 52.110, 94.000], ["M9", 52.110, 100.000], ["M9", 52.110, 106.000],
-  ["M9", 57.510, 94.000], ["M9", 57.510, 100.000], ["M9", 57.510, 106.000], ["M9", 95.310, 94.000],
-  ["M9", 95.310, 100.000], ["M9", 95.310, 106.000], ["M9", 100.710, 94.000], ["M9", 100.710, 100.000],
-  ["M9", 100.710, 106.000], ["M9", 106.110, 94.000], ["M9", 106.110, 100.000], ["M9", 106.110, 106.000],
-  ["M9", 143.910, 94.000], ["M9", 143.910, 100.000], ["M9", 143.910, 106.000], ["M9", 149.310, 94.000],
-  ["M9", 149.310, 100.000], ["M9", 149.310, 106.000], ["M9", 154.710, 94.000], ["M9", 154.710, 100.000],
-  ["M9", 154.710, 106.000], ["M9", 192.510, 94.000], ["M9", 192.510, 100.000], ["M9", 192.510, 106.000],
-  ["M9", 197.910, 94.000], ["M9", 197.910, 100.000], ["M9", 197.910, 106.000], ["M9", 203.310, 94.000],
-  ["M9", 203.310, 100.000], ["M9", 203.310, 106.000], ["M9", 246.510, 94.000], ["M9", 246.510, 100.000],
-  ["M9", 246.510, 106.000], ["M9", 251.910, 94.000], ["M9", 251.910, 100.000], ["M9", 251.910, 106.000],
-  ["M9", 257.310, 94.000], ["M9", 257.310, 100.000], ["M9", 257.310, 106.000], ["M9", 295.110, 94.000],
-  ["M9", 295.110, 100.000], ["M9", 295.110, 106.000], ["M9", 300.510, 94.000], ["M9", 300.510, 100.000],
-  ["M9", 300.510, 106.000], ["M9", 305.910, 94.000], ["M9", 305.910, 100.000], ["M9", 305.910, 106.000],
-  ["M9", 46.710, 144.000], ["M9", 46.710, 150.000], ["M9", 46.710, 156.000], ["M9", 52.110, 144.000],
-  ["M9", 52.110, 150.000], ["M9", 52.110, 156.000], ["M9", 57.510, 144.000], ["M9", 57.510, 150.000],
-  ["M9", 57.510, 156.000], ["M9", 95.310, 144.000], ["M9", 95.310, 150.000], ["M9", 95.310, 156.000],
-  ["M9", 100.710, 144.000], ["M9", 100.710, 150.000], ["M9", 100.710, 156.000], ["M9", 106.110, 144.000],
-  ["M9", 106.110, 150.000], ["M9", 106.110, 156.000], ["M9", 143.910, 144.000], ["M9", 143.910, 150.000],
-  ["M9", 143.910, 156.000], ["M9", 149.310, 144.000], ["M9", 149.310, 150.000], ["M9", 149.310, 156.000],
-  ["M9", 154.710, 144.000], ["M9", 154.710, 150.000], ["M9", 154.710, 156.000], ["M9", 192.510, 144.000],
-  ["M9", 192.510, 150.000], ["M9", 192.510, 156.000], ["M9", 197.910, 144.000], ["M9", 197.910, 150.000],
-  ["M9", 197.910, 156.000], ["M9", 203.310, 144.000], ["M9", 203.310, 150.000], ["M9", 203.310, 156.000],
-  ["M9", 246.510, 144.000], ["M9", 246.510, 150.000], ["M9", 246.510, 156.000], ["M9", 251.910, 144.000],
-  ["M9", 251.910, 150.000], ["M9", 251.910, 156.000], ["M9", 257.310, 144.000], ["M9", 257.310, 150.000],
-  ["M9", 257.310, 156.000], ["M9", 295.110, 144.000], ["M9", 295.110, 150.000], ["M9", 295.110, 156.000],
-  ["M9", 300.510, 144.000], ["M9", 300.510, 150.000], ["M9", 300.510, 156.000], ["M9", 305.910, 144.000],
-  ["M9", 305.910, 150.000], ["M9", 305.910, 156.000], ["M9", 46.710, 194.000], ["M9", 46.710, 200.000],
-  ["M9", 46.710, 206.000], ["M9", 52.110, 194.000], ["M9", 52.110, 200.000], ["M9", 52.110, 206.000],
-  ["M9", 57.510, 194.000], ["M9", 57.510, 200.000], ["M9", 57.510, 206.000], ["M9", 95.310, 194.000],
-  ["M9", 95.310, 200.000], ["M9", 95.310, 206.000], ["M9", 100.710, 194.000], ["M9", 100.710, 200.000],
-  ["M9", 100.710, 206.000], ["M9", 106.110, 194.000], ["M9", 106.110, 200.000], ["M9", 106.110, 206.000],
-  ["M9", 143.910, 194.000], ["M9", 143.910, 200.000], ["M9", 143.910, 206.000], ["M9", 149.310, 194.000],
-  ["M9", 149.310, 200.000], ["M9", 149.310, 206.000], ["M9", 154.710, 194.000], ["M9", 154.710, 200.000],
-  ["M9", 154.710, 206.000], ["M9", 192.510, 194.000], ["M9", 192.510, 200.000], ["M9", 192.510, 206.000],
-  ["M9", 197.910, 194.000], ["M9", 197.910, 200.000], ["M9", 197.910, 206.000], ["M9", 203.310, 194.000],
-  ["M9", 203.310, 200.000], ["M9", 203.310, 206.000], ["M9", 246.510, 194.000], ["M9", 246.510, 200.000],
-  ["M9", 246.510, 206.000], ["M9", 251.910, 194.000], ["M9", 251.910, 200.000], ["M9", 251.910, 206.000],
-  ["M9", 257.310, 194.000], ["M9", 257.310, 200.000], ["M9", 257.310, 206.000], ["M9", 295.110, 194.000],
-  ["M9", 295.110, 200.000], ["M9", 295.110, 206.000], ["M9", 300.510, 194.000], ["M9", 300.510, 200.000],
-  ["M9", 300.510, 206.000], ["M9", 305.910, 194.000], ["M9", 305.910, 200.000], ["M9", 305.910, 206.000],
+  ["M9", 30.510, 39.230], ["M9", 30.510, 45.230], ["M9", 30.510, 51.230], ["M9", 35.910, 39.230],
+  ["M9", 35.910, 45.230], ["M9", 35.910, 51.230], ["M9", 41.310, 39.230], ["M9", 41.310, 45.230],
+  ["M9", 41.310, 51.230], ["M9", 79.110, 39.230], ["M9", 79.110, 45.230], ["M9", 79.110, 51.230],
+  ["M9", 84.510, 39.230], ["M9", 84.510, 45.230], ["M9", 84.510, 51.230], ["M9", 89.910, 39.230],
+  ["M9", 89.910, 45.230], ["M9", 89.910, 51.230], ["M9", 127.710, 39.230], ["M9", 127.710, 45.230],
+  ["M9", 127.710, 51.230], ["M9", 133.110, 39.230], ["M9", 133.110, 45.230], ["M9", 133.110, 51.230],
+  ["M9", 138.510, 39.230], ["M9", 138.510, 45.230], ["M9", 138.510, 51.230], ["M9", 181.710, 39.230],
+  ["M9", 181.710, 45.230], ["M9", 181.710, 51.230], ["M9", 187.110, 39.230], ["M9", 187.110, 45.230],
+  ["M9", 187.110, 51.230], ["M9", 192.510, 39.230], ["M9", 192.510, 45.230], ["M9", 192.510, 51.230],
+  ["M9", 230.310, 39.230], ["M9", 230.310, 45.230], ["M9", 230.310, 51.230], ["M9", 235.710, 39.230],
+  ["M9", 235.710, 45.230], ["M9", 235.710, 51.230], ["M9", 241.110, 39.230], ["M9", 241.110, 45.230],
+  ["M9", 241.110, 51.230], ["M9", 278.910, 39.230], ["M9", 278.910, 45.230], ["M9", 278.910, 51.230],
+  ["M9", 284.310, 39.230], ["M9", 284.310, 45.230], ["M9", 284.310, 51.230], ["M9", 289.710, 39.230],
+  ["M9", 289.710, 45.230], ["M9", 289.710, 51.230], ["M9", 327.510, 39.230], ["M9", 327.510, 45.230],
+  ["M9", 327.510, 51.230], ["M9", 332.910, 39.230], ["M9", 332.910, 45.230], ["M9", 332.910, 51.230],
+  ["M9", 338.310, 39.230], ["M9", 338.310, 45.230], ["M9", 338.310, 51.230], ["M9", 30.510, 89.230],
+  ["M9", 30.510, 95.230], ["M9", 30.510, 101.230], ["M9", 35.910, 89.230], ["M9", 35.910, 95.230],
+  ["M9", 35.910, 101.230], ["M9", 41.310, 89.230], ["M9", 41.310, 95.230], ["M9", 41.310, 101.230],
+  ["M9", 79.110, 89.230], ["M9", 79.110, 95.230], ["M9", 79.110, 101.230], ["M9", 84.510, 89.230],
+  ["M9", 84.510, 95.230], ["M9", 84.510, 101.230], ["M9", 89.910, 89.230], ["M9", 89.910, 95.230],
+  ["M9", 89.910, 101.230], ["M9", 127.710, 89.230], ["M9", 127.710, 95.230], ["M9", 127.710, 101.230],
+  ["M9", 133.110, 89.230], ["M9", 133.110, 95.230], ["M9", 133.110, 101.230], ["M9", 138.510, 89.230],
+  ["M9", 138.510, 95.230], ["M9", 138.510, 101.230], ["M9", 181.710, 89.230], ["M9", 181.710, 95.230],
+  ["M9", 181.710, 101.230], ["M9", 187.110, 89.230], ["M9", 187.110, 95.230], ["M9", 187.110, 101.230],
+  ["M9", 192.510, 89.230], ["M9", 192.510, 95.230], ["M9", 192.510, 101.230], ["M9", 230.310, 89.230],
+  ["M9", 230.310, 95.230], ["M9", 230.310, 101.230], ["M9", 235.710, 89.230], ["M9", 235.710, 95.230],
+  ["M9", 235.710, 101.230], ["M9", 241.110, 89.230], ["M9", 241.110, 95.230], ["M9", 241.110, 101.230],
+  ["M9", 278.910, 89.230], ["M9", 278.910, 95.230], ["M9", 278.910, 101.230], ["M9", 284.310, 89.230],
+  ["M9", 284.310, 95.230], ["M9", 284.310, 101.230], ["M9", 289.710, 89.230], ["M9", 289.710, 95.230],
+  ["M9", 289.710, 101.230], ["M9", 327.510, 89.230], ["M9", 327.510, 95.230], ["M9", 327.510, 101.230],
+  ["M9", 332.910, 89.230], ["M9", 332.910, 95.230], ["M9", 332.910, 101.230], ["M9", 338.310, 89.230],
+  ["M9", 338.310, 95.230], ["M9", 338.310, 101.230], ["M9", 30.510, 139.230], ["M9", 30.510, 145.230],
+  ["M9", 30.510, 151.230], ["M9", 35.910, 139.230], ["M9", 35.910, 145.230], ["M9", 35.910, 151.230],
+  ["M9", 41.310, 139.230], ["M9", 41.310, 145.230], ["M9", 41.310, 151.230], ["M9", 79.110, 139.230],
+  ["M9", 79.110, 145.230], ["M9", 79.110, 151.230], ["M9", 84.510, 139.230], ["M9", 84.510, 145.230],
+  ["M9", 84.510, 151.230], ["M9", 89.910, 139.230], ["M9", 89.910, 145.230], ["M9", 89.910, 151.230],
+  ["M9", 127.710, 139.230], ["M9", 127.710, 145.230], ["M9", 127.710, 151.230], ["M9", 133.110, 139.230],
+  ["M9", 133.110, 145.230], ["M9", 133.110, 151.230], ["M9", 138.510, 139.230], ["M9", 138.510, 145.230],
+  ["M9", 138.510, 151.230], ["M9", 181.710, 139.230], ["M9", 181.710, 145.230], ["M9", 181.710, 151.230],
+  ["M9", 187.110, 139.230], ["M9", 187.110, 145.230], ["M9", 187.110, 151.230], ["M9", 192.510, 139.230],
+  ["M9", 192.510, 145.230], ["M9", 192.510, 151.230], ["M9", 230.310, 139.230], ["M9", 230.310, 145.230],
+  ["M9", 230.310, 151.230], ["M9", 235.710, 139.230], ["M9", 235.710, 145.230], ["M9", 235.710, 151.230],
+  ["M9", 241.110, 139.230], ["M9", 241.110, 145.230], ["M9", 241.110, 151.230], ["M9", 278.910, 139.230],
+  ["M9", 278.910, 145.230], ["M9", 278.910, 151.230], ["M9", 284.310, 139.230], ["M9", 284.310, 145.230],
+  ["M9", 284.310, 151.230], ["M9", 289.710, 139.230], ["M9", 289.710, 145.230], ["M9", 289.710, 151.230],
+  ["M9", 327.510, 139.230], ["M9", 327.510, 145.230], ["M9", 327.510, 151.230], ["M9", 332.910, 139.230],
+  ["M9", 332.910, 145.230], ["M9", 332.910, 151.230], ["M9", 338.310, 139.230], ["M9", 338.310, 145.230],
+  ["M9", 338.310, 151.230], ["M9", 30.510, 189.230], ["M9", 30.510, 195.230], ["M9", 30.510, 201.230],
+  ["M9", 35.910, 189.230], ["M9", 35.910, 195.230], ["M9", 35.910, 201.230], ["M9", 41.310, 189.230],
+  ["M9", 41.310, 195.230], ["M9", 41.310, 201.230], ["M9", 79.110, 189.230], ["M9", 79.110, 195.230],
+  ["M9", 79.110, 201.230], ["M9", 84.510, 189.230], ["M9", 84.510, 195.230], ["M9", 84.510, 201.230],
+  ["M9", 89.910, 189.230], ["M9", 89.910, 195.230], ["M9", 89.910, 201.230], ["M9", 127.710, 189.230],
+  ["M9", 127.710, 195.230], ["M9", 127.710, 201.230], ["M9", 133.110, 189.230], ["M9", 133.110, 195.230],
+  ["M9", 133.110, 201.230], ["M9", 138.510, 189.230], ["M9", 138.510, 195.230], ["M9", 138.510, 201.230],
+  ["M9", 181.710, 189.230], ["M9", 181.710, 195.230], ["M9", 181.710, 201.230], ["M9", 187.110, 189.230],
+  ["M9", 187.110, 195.230], ["M9", 187.110, 201.230], ["M9", 192.510, 189.230], ["M9", 192.510, 195.230],
+  ["M9", 192.510, 201.230], ["M9", 230.310, 189.230], ["M9", 230.310, 195.230], ["M9", 230.310, 201.230],
+  ["M9", 235.710, 189.230], ["M9", 235.710, 195.230], ["M9", 235.710, 201.230], ["M9", 241.110, 189.230],
+  ["M9", 241.110, 195.230], ["M9", 241.110, 201.230], ["M9", 278.910, 189.230], ["M9", 278.910, 195.230],
+  ["M9", 278.910, 201.230], ["M9", 284.310, 189.230], ["M9", 284.310, 195.230], ["M9", 284.310, 201.230],
+  ["M9", 289.710, 189.230], ["M9", 289.710, 195.230], ["M9", 289.710, 201.230], ["M9", 327.510, 189.230],
+  ["M9", 327.510, 195.230], ["M9", 327.510, 201.230], ["M9", 332.910, 189.230], ["M9", 332.910, 195.230],
+  ["M9", 332.910, 201.230], ["M9", 338.310, 189.230], ["M9", 338.310, 195.230], ["M9", 338.310, 201.230],
 ]
