@@ -89,7 +89,7 @@ place: $(BUILD)/results/place/prach.def
 
 # Clock tree, with the memory clock pins hung on the register tree
 STAMP_INPUTS_cts = $(ORFS_RESULTS)/3_place.odb flow/config.mk flow/config_route.mk flow/parasitics.tcl flow/pre_cts.tcl flow/post_cts.tcl \
-	flow/macro_clocks.tcl flow/clock_figures.tcl constraints/prach.func.sdc constraints/prach.common.sdc
+	flow/macro_clocks.tcl flow/clock_figures.tcl flow/scan_restitch.tcl constraints/prach.func.sdc constraints/prach.common.sdc
 $(BUILD)/stamps/cts.sum: $(BUILD)/results/place/prach.def
 $(ORFS_RESULTS)/4_cts.odb: $(BUILD)/stamps/cts.sum
 	$(LAYOUT_FLOW) do-cts

@@ -19,13 +19,15 @@ export CLOCK_REPORT = $(FLOW_BUILD)/results/cts/clock_tree.rpt
 export CLOCK_WIRE_MAX = 60
 
 # Repair at both corners
-# The hold margin covers the difference between the flow's estimate and
-# the extracted sign-off timing on registers, and the 4 to 6 ps that an
-# upper level loses. The memories' inputs, whose typical-only views missed
-# by 18 ps more at the fast corner, get the extra margin at their clock
+# Hold margins by class, from the flow's estimate against the extracted
+# sign-off timing at FF on the same layout. At register inputs, functional
+# and scan links alike, the estimate was within 2 ps at 95% of the ends
+# that came within 30 ps, so they get 5 ps for that and 5 ps for what an
+# upper level loses. The memories' inputs, whose typical-only views came out
+# up to 60 ps worse, keep 30 ps in all: the extra margin goes on their clock
 # pins after the tree.
-export HOLD_SLACK_MARGIN = 15
-export MEMORY_HOLD_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+export MEMORY_HOLD_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # Detailed route

@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(PRACH_ROOT)/flow/macro_clocks.tcl
+source $::env(PRACH_ROOT)/flow/scan_restitch.tcl
 
 # Read the SDC again with the tree built, so that port delays count from
 # the mean clock arrival at the registers
