@@ -292,6 +292,88 @@ for at least the 2,048 + 8 x 2,048 engine cycles of its passes, and the
 overrun comes before the first header of that job. An occasion that starts
 700 beats after the previous one on an idle engine is captured.
 
+Surviving mutants
+-----------------
+
+The mutant check of sign-off catches 28 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic. You can repeat the check
+alone with::
+
+   signoff run signoff/prach.toml --only mutants --out build/mutants-dev/run -j 4
+
+Each of the four survivors was traced to the logic it changes. None of them
+changes a port in any run that keeps the interface specification's rules,
+so no run of the bench can catch them. The verdicts rest on reading the RTL.
+A sequential equivalence proof of mutant 18 over the mixer and decimator was
+tried and did not finish within the memory and time of the machine, so no
+machine proof backs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 20 32
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Evidence
+   * - 18
+     - ``prach_mixer``, line 246: ``mix_valid`` loses its reset and
+       follows ``stage_valid[3]`` in reset too
+     - Equivalent while ``rst_n`` is held low for two cycles or more
+     - Argument below
+   * - 21
+     - ``prach_accumulator``, line 86: an armed NR capture also begins on
+       a sample of index 8
+     - Equivalent within the front end's limits
+     - Argument below
+   * - 97
+     - ``prach_detector_scan``, line 368: ``quarter_end`` of lane 3
+       inverted
+     - Equivalent
+     - Argument below
+   * - 108
+     - ``prach_accumulator``, line 135: ``capture_active`` resets to 1
+     - Equivalent
+     - Argument below
+
+Mutant 18 differs from the design only in the cycle after the first edge of
+a reset, and only if a mixer slot was then in the last multiplier stage,
+because ``stage_valid`` itself is reset. The synchronizer passes every low
+sample of ``rst_n``, so with ``rst_n`` low for at least 16 cycles the reset
+is still high in that cycle. The decimator is the only reader of
+``mix_valid``, and both of its uses (``beat_start`` and ``in_valid``) are
+in the else branch of its reset. A ``rst_n`` pulse of a single cycle would
+catch the mutant, but the interface does not allow it.
+
+Mutant 21 can differ only when the interpolator still sends samples of an
+earlier NR grid after ``capture_start``, because the new grid starts at
+index 0. Within the front end's limits (:doc:`frontend`) every occasion ends
+before the next align of its technology, so those samples either finish the
+earlier occasion (index 256 R - 1 and just below) or lie past its length. Past the
+length the grid index wraps at 4,096, so a grid that runs 4,096 outputs
+without an arm can send index 8, and also index 0, in the few cycles before
+the new align reaches the interpolator. Such samples fall in repetition 0 of
+the new capture, and the new occasion writes the same point of every stream
+later in its own repetition 0, which replaces the lane instead of adding to
+it. The accumulator ends the capture with the same words, and
+``capture_done`` comes at the same sample. Beyond the limits the reports
+are not defined.
+
+Mutant 97 changes only when lane 3 of the scan records its tail, the part of
+a window that runs on past the top of its quarter. The merge reads the tail
+of lane 3 last and then finishes, since no quarter lies above it, so the
+tail only reaches the merged registers. The next scan overwrites them at a
+lower lane before any head uses them, because a lane that starts inside a
+window always follows a lane whose last position is in that window and is
+not a window edge. The window outputs of the scan carry the stale values
+only while ``window_valid`` is low.
+
+Mutant 108 is cleared by the next ``capture_start``. After a ``clk`` reset
+the interpolator has no grid and sends no NR sample until an align starts
+one, and the reset frees the accumulator, so the scheduler raises
+``capture_start`` with that align, before the first NR sample reaches the
+accumulator.
+
 Known gaps
 ----------
 
@@ -318,9 +400,3 @@ Known gaps
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.
-* Three changes that the mutant check draws cannot be seen at the ports,
-  so no run catches them: a lost reset of the mixer's output valid, whose
-  source stage is itself reset, a reset value of 1 for the NR capture flag,
-  which every capture start clears before the first NR sample arrives, and
-  an inverted quarter end in the top scan lane, whose remainder no later
-  window uses.
