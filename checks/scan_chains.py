@@ -8,7 +8,7 @@ CHAINS = 12
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_\w+$")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
 
 
 # Read every instance's pins, the loads of every net and the port aliases
@@ -52,7 +52,7 @@ def successors(net, cells, loads, aliases, chain):
             if pin == "SI":
                 found.append(("flop", name, inverted))
             elif pin == "A" and PASS_THROUGH.match(cell) and "Y" in pins:
-                pending.append((pins["Y"], inverted ^ cell.startswith("INV")))
+                pending.append((pins["Y"], inverted ^ cell.startswith(("INV", "CKINV"))))
     return found
 
 

@@ -47,7 +47,7 @@ proc ::prach_scan_source {net} {
     if {[string match SDF* $master] && [[$driver getMTerm] getName] eq "QN"} {
       return [list flop $inst]
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
@@ -322,7 +322,7 @@ foreach name $loose {
       break
     }
     set inst [$driver getInst]
-    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       break
     }
     set input [[$inst findITerm A] getNet]
