@@ -17,7 +17,7 @@ RTL_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('d
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/prach/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/prach/base
 
-.PHONY: all platform synth floorplan place cts grt route final gds clock-report read-path image handoff signoff timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow
+.PHONY: all platform synth floorplan place cts grt route final gds clock-report read-path image floorplan-image handoff signoff timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow
 all: place
 
 # Content stamps
@@ -159,6 +159,19 @@ $(IMAGE): $(BUILD)/results/final/prach.def flow/layout_image.tcl
 	$(PICTURE) flow/layout_image.tcl
 	convert $(BUILD)/image/layout.png -resize 720x -colors 64 $@
 	test $$(stat -c %s $@) -lt 300000
+
+# Floorplan picture for the README: memories, placed cells and the pin
+# edges, with the wires left out so that it can be read
+FLOORPLAN_IMAGE := doc/images/floorplan.png
+floorplan-image: $(FLOORPLAN_IMAGE)
+$(FLOORPLAN_IMAGE): $(BUILD)/results/final/prach.def flow/layout_image.tcl
+	mkdir -p $(@D) $(BUILD)/image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(BUILD)/image/floorplan.png) IMAGE_RESOLUTION=0.1 \
+	IMAGE_ROUTING=0 $(PICTURE) flow/layout_image.tcl
+	convert $(BUILD)/image/floorplan.png -resize 640x -colors 32 -font "$$(fc-match -f '%{file}' sans)" -background white \
+	  -pointsize 13 -gravity south -splice 0x22 -annotate +0+3 'south edge: sample_tdata[0] (west) to report_tdata[63] (east), 327 pins' \
+	  -rotate 90 -gravity north -splice 0x22 -annotate +0+3 'west edge: register port, clocks, resets, scan' -rotate -90 $@
+	test $$(stat -c %s $@) -lt 200000
 
 # Hand-off views of the final layout
 # Each timing view is written in a session of its own corner, because a

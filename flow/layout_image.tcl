@@ -11,8 +11,15 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 read_def $::env(IMAGE_DEF)
 
 # Draw cells, macros and signal wires, without the supply mesh and fill
+# With IMAGE_ROUTING at 0 the signal and clock wires are left out too, so
+# that the floorplan can be read: the memories, the placed logic and the
+# pin edges.
+set settings {Nets/Power false Nets/Ground false {Misc/Scale bar} true}
+if {[info exists ::env(IMAGE_ROUTING)] && !$::env(IMAGE_ROUTING)} {
+  lappend settings Nets/Signal false Nets/Clock false {Instances/Physical/Fill cell} false
+}
 set options {}
-foreach {control value} {Nets/Power false Nets/Ground false {Misc/Scale bar} true} {
+foreach {control value} $settings {
   lappend options -display_option [list $control $value]
 }
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)
