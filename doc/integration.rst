@@ -181,6 +181,56 @@ feed, or one at the straps' ends only, gives a larger drop. The 3% drop
 limit applies to the block and the SoC grid together, so the share left to
 the SoC is 3% less the block's figure in the sign-off report.
 
+Test
+----
+
+Every flip-flop of the block is a scan flop (ASAP7 ``SDFHx1``, which has
+only an inverting output, so each chain inverts at every stage). The 12
+chains are stitched by the layout flow after the clock tree, in the order of
+the clock-tree leaves, and none mixes the two clocks, so no chain has a
+lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Ports
+   * - 0 to 10
+     - ``clk``
+     - 2,690
+     - ``scan_in[0]`` to ``scan_in[10]``, ``scan_out[0]`` to ``scan_out[10]``
+   * - 11
+     - ``reg_clk``
+     - 1,194
+     - ``scan_in[11]``, ``scan_out[11]``
+
+Drive ``test_mode`` high for the whole test. It bypasses both reset
+synchronizers, so the tester drives ``rst_n`` and ``reg_rst_n`` directly, and
+it holds the outputs of the reset selects. ``scan_en`` high selects shift: it
+opens every clock gate and takes each flop's ``SI``. Shift both clocks at
+100 MHz (10 ns); the ``shift`` constraints time it, with 4 ns of input and
+output delay at every port. In the functional mode both ``scan_en`` and
+``test_mode`` must be held low. The chain lengths above are those of the
+layout that the README names; ``make own-checks`` traces and shifts every
+chain of the final netlist.
+
+Known limits
+------------
+
+* With the engine otherwise idle, an NR occasion is captured only if it
+  starts at least 700 beats after the last sample beat of the NR occasion
+  before it. Closely spaced short-format occasions are therefore not all
+  captured: one whose capture would start while the accumulator is still
+  held counts as an overrun, in ``NR_OVERRUNS`` and in the overrun field of
+  the next NR report header. :doc:`interface` gives the rule.
+* The memories have typical-only timing views, with a 10% derate at every
+  corner. Every figure that touches a memory (the read path, clock-to-output
+  and setup at its pins, its power) is an estimate.
+* The drop analysis counts each memory at the power that the specification
+  gives it, not at a measured power.
+
 Hand-off views
 --------------
 

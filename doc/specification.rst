@@ -285,12 +285,22 @@ Power and clock tree
 The standard-cell rails are on M1 and M2 and the mesh is on M8 (horizontal)
 and M9 (vertical), joined to the rails and the macro pins by via stacks, with
 no strap on M3 to M7. M9 straps repeat every 5.4 um, and M8 straps at the
-same pitch carry current sideways to the M9 straps between bumps. Each M8
-strap lies over a rail of its own net, which it joins by a via stack beside
-every crossing with an M9 strap of that net. Every stack keeps to four cuts
-a row, so that its pads meet the width rules of M5 and M7. The static drop is at most 3% of the 0.63 V supply
-(18.9 mV) on each rail, at the workload's power with 3.0 mW for each
-256x128 macro, 2.0 mW for the 256x64 and 1.5 mW for each of the other two.
+same pitch run the full core width, over the memories too, and carry current
+sideways to the M9 straps between bumps. The memories obstruct M1 to M4
+only. Each M4 supply stripe of a memory is joined by a stack to every M9
+strap of its net that crosses it, except where an M8 strap of the other net
+lies in the way. Each M8 strap lies over a rail of its own net, which it
+joins by a via stack beside every crossing with an M9 strap of that net.
+Every stack keeps to four cuts a row, so that its pads meet the width rules
+of M5 and M7.
+
+The static drop is at most 3% of the supply on each rail, at the workload's
+power with 3.0 mW for each 256x128 macro, 2.0 mW for the 256x64 and 1.5 mW
+for each of the other two. The sign-off analysis runs at the typical corner
+(0.7 V, so 21 mV), fed by the bump array that the integration notes (Power)
+describe. The M8 and M9 straps have 0.401 ohm a square there, so a 0.8 um
+M9 strap has 0.5 ohm/um and a 0.4 um M8 strap 1.0 ohm/um, and a memory's
+current must reach a bump over a few tens of micrometres at most.
 
 The macros' clock pins are sinks of the register tree, each driven by a
 buffer in its pin channel beside the pin and balanced against the registers
