@@ -303,7 +303,7 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found [list flop $inst]
-        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
           set output [[$inst getFirstOutput] getNet]
           if {$output ne "NULL"} {
             lappend next_nets $output
