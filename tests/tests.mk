@@ -10,9 +10,12 @@ CI_THREADS ?= 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/bench
 
-# Bench, coverage, mutants and the workload goals
+# Bench, coverage and mutants
+# The goals stay with the whole sign-off run: they include the frozen
+# outline, which only a layout measures, and a run without it fails them.
+# The bench still prints the workload's latency figures here.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(CI_THREADS) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
 # Unit tests of each unit against its model
 unit:
