@@ -67,9 +67,11 @@ Clocks and resets
 Each clock enters at its west pin and has its own tree inside the block. The
 memories' clock pins hang on the register tree beside their pins, so the
 memories are clocked with the registers that read them. The insertion delay
-below is the latest rising arrival at the register clock pins, measured on
-the routed layout with extracted parasitics by ``make clock-report``. Use
-the mean when you balance the top-level tree against the block.
+below is the latest rising arrival at the register clock pins, and the skew
+the spread between the earliest and the latest, measured on the routed
+layout of run flow-08 (commit 6b3d847) with extracted parasitics by
+``make clock-report``. Use the mean when you balance the top-level tree
+against the block.
 
 .. list-table::
    :header-rows: 1
@@ -79,21 +81,46 @@ the mean when you balance the top-level tree against the block.
      - Minimum (ps)
      - Mean (ps)
      - Maximum (ps)
+     - Skew (ps)
    * - ``clk``
      - SS
-     - 324.8
-     - 338.7
-     - 362.5
+     - 306.9
+     - 326.9
+     - 363.5
+     - 56.5
    * - ``clk``
      - TT
-     - 240.4
-     - 253.2
-     - 272.6
+     - 231.6
+     - 243.4
+     - 271.9
+     - 40.3
    * - ``clk``
      - FF
-     - 191.9
-     - 205.2
-     - 222.8
+     - 187.8
+     - 197.0
+     - 221.0
+     - 33.2
+   * - ``reg_clk``
+     - SS
+     - 223.5
+     - 226.3
+     - 228.3
+     - 4.8
+   * - ``reg_clk``
+     - TT
+     - 167.1
+     - 169.0
+     - 171.0
+     - 3.8
+   * - ``reg_clk``
+     - FF
+     - 134.8
+     - 136.8
+     - 138.9
+     - 4.1
+
+The 15 memory clock pins of ``clk`` arrive between 273.5 ps and 346.6 ps at
+SS, with a mean of 320.2 ps against 326.9 ps at the registers.
 
 Both resets are active low and asynchronous at the pins. Each is taken
 through its own three-flop synchronizer, so you can assert and release them
@@ -149,13 +176,14 @@ Power
 -----
 
 The block has one supply, ``VDD``, and ground ``VSS``. Its power pins are
-the M9 straps, 0.8 um wide and running the full core height. ``VDD`` straps
-are centred at x = 6.21 um + 5.4 um n, and ``VSS`` straps at x = 3.51 um +
-5.4 um n. M8 straps of 0.4 um, a pair every 5.4 um, run the full core width,
-over the memories too, and join the M9 straps to each other, to the rails on
-M1 and M2 in every row and to the memories' supply pins on M4. There is no
-supply metal on M3 to M7, and no signal on M8 or M9. The free sites of the
-rows hold the platform's decap and filler cells.
+the M9 straps, 0.8 um wide and running the full core height, 126 of each
+net: ``VDD`` straps are centred at x = 4.86 um + 2.7 um n, and ``VSS``
+straps at x = 3.51 um + 2.7 um n. M8 straps of 0.4 um at the same pitch
+(``VDD`` at y = 2.97 um + 2.7 um n, ``VSS`` at y = 2.16 um + 2.7 um n) run
+the full core width, over the memories too, and join the M9 straps to each
+other, to the rails on M1 and M2 in every row and to the memories' supply
+pins on M4. There is no supply metal on M3 to M7, and no signal on M8 or
+M9. The free sites of the rows hold the platform's decap and filler cells.
 
 The SoC feeds each copy through flip-chip bumps over the block, because the
 block's top metal is the SoC's last routing layer and a copy has no pads of
@@ -235,9 +263,23 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed layout of
-``build/flow`` into ``build/handoff/``. ``make gds`` builds the layout and
-the GDS alone, into ``build/flow/results/final/``. Nothing built is
-committed.
+``build/flow`` into ``build/handoff/`` (set ``BUILD`` and ``HANDOFF`` for
+other folders), then holds the abstract's south pins and the GDS labels to
+the fabric's order. ``make gds`` builds the layout and the GDS alone, into
+``build/flow/results/final/``. Nothing built is committed. Use the views as
+follows:
+
+* Floorplan and top-level routing: ``prach.lef``, with the power pins on
+  M9 for the SoC's bumps.
+* Top-level timing: ``prach_SS.lib`` for setup, ``prach_FF.lib`` for hold,
+  one corner a session, or the netlist with the SPEF of the same corner for
+  flat timing, with ``prach.func.sdc`` and ``prach.shift.sdc``.
+* Test: ``prach.v`` with its 12 chains.
+* Tape-out: ``prach.gds``.
+
+Every figure that touches a memory (read paths, setup and hold at its pins,
+its power and drop) rests on the typical-only memory views and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +292,7 @@ committed.
        Pin shapes are on datatype 251 and on the drawing datatype 0
    * - ``prach.lef``
      - Abstract with the pins where the layout has them, so it keeps the
-       south order above
+       south order above, and ``VDD`` and ``VSS`` on M9
    * - ``prach.v``
      - Final netlist, scan chains stitched, without fill and taps
    * - ``prach_SS.lib``, ``prach_TT.lib``, ``prach_FF.lib``
@@ -258,10 +300,11 @@ committed.
        the functional constraints without the driving cell
    * - ``prach_SS.spef``, ``prach_TT.spef``, ``prach_FF.spef``
      - Extracted parasitics at each corner. The platform has one set of
-       extraction rules, so the three files differ only in their headers
+       extraction rules, so the three files carry the same wires, with
+       small differences between extraction runs
    * - ``prach.func.sdc``, ``prach.shift.sdc``
-     - Constraints of each mode as timed on the routed layout, with the
-       reference pins of the port delays resolved
+     - Constraints of each mode as timed on the routed layout at SS with
+       its parasitics, with the reference pins of the port delays resolved
 
 The timing views leave out the driving cell of the clock ports, because a
 model counts it into every arc. Time the top with the block's views at one

@@ -6,9 +6,11 @@ The occasion store is therefore eight fakeram_256x128 banks, one for each
 stream, and the NR accumulator is two, where the old plan had four
 fakeram7_256x256 banks and one. The profile and the three delay lines are
 unchanged. The old plan was never synthesized or laid out, so every figure
-of it on this page is an estimate. The rebank's layout figures come from a
-rebuild of the layout of commit f97c1ad, which has the frozen RTL, at the
-slow corner (SS, 0.63 V, 100 C) with extracted parasitics.
+of it on this page is an estimate. The read-path figures come from the
+layout of the whole sign-off run flow-08 (commit 6b3d847), and the
+floorplan figures from a rebuild of commit f97c1ad, whose memory row is the
+same. Both are at the slow corner (SS, 0.63 V, 100 C) with extracted
+parasitics, and both have the frozen RTL.
 
 Macro count and area
 --------------------
@@ -134,26 +136,24 @@ do, so the old select would have had the same depth.
      - Old plan (estimate)
      - Rebank
    * - Worst read path slack, macro to data register
-     - about +120 ps to +150 ps
-     - +121.9 ps, store bank 6 (``rd_out[108]`` to ``read_data[12]``)
+     - about the same, with the same select depth and a row of read pins
+       10% shorter
+     - +97.3 ps, accumulator bank 0 (``rd_out[116]`` to ``read_data[20]``)
    * - Read path slack over the banks
      -
-     - +121.9 ps to +223.5 ps
+     - +97.3 ps to +219.0 ps
    * - Logic levels and buffers on the worst path
      - 4 levels
-     - 4 levels (AO332, OR4, OR5, OR4) and 1 buffer
+     - 4 levels (AO32, OR4, OR4, OR3) and 1 buffer
    * - Routed wire of the nets on the worst path
-     - 190 um to 200 um
-     - 190.2 um
-   * - Longest routed wire of a bank's worst path
-     - 283 um
-     - 299.6 um, accumulator bank 0
+     - about 300 um, to the farthest bank
+     - 332.7 um
    * - Read pins along the row
      - x = 35.4 um to 273.3 um
      - x = 18.9 um to 282.7 um
    * - Worst path, address or enable register to a bank
-     - about +200 ps, each address bit driving five banks instead of ten
-     - +195.7 ps, ``read_enable_q[0]`` to store bank 0 ``addr_in[1]``
+     - about +240 ps, each address bit driving five banks instead of ten
+     - +239.7 ps, ``read_enable_q[2]`` to store bank 2 ``addr_in[5]``
 
 The worst read path spends its period as follows. The macro's
 clock-to-output and every slack above rest on the typical-only memory
@@ -176,19 +176,19 @@ view, so they are estimates too.
      - 239.8
    * - Data register setup and clock skew
      - about 70
-     - 37.3 (17.9 setup, 19.4 skew after pessimism removal)
+     - 45.5 (17.5 setup, 28.0 skew after pessimism removal)
    * - Wires, bank select and lane select
      - about 530
-     - 478.2
+     - 494.6
    * - Slack
      -
-     - 121.9
+     - 97.3
 
 The routed wire counts every net that the path drives, branches to other
 loads included. The old-plan wires are scaled from the rebank's by the
 positions of the read pins, since its row would have spread them over
 238 um against 264 um now. The read path is not the block's worst path,
-which has +26.3 ps at SS in the same rebuild. You can refresh these figures
+which has +33.0 ps at SS in the same layout by the same report. You can refresh these figures
 on a finished layout with ``make read-path``, which writes them into
 ``results/final/read_path.rpt`` of the build folder.
 

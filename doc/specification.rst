@@ -284,9 +284,9 @@ Power and clock tree
 
 The standard-cell rails are on M1 and M2 and the mesh is on M8 (horizontal)
 and M9 (vertical), joined to the rails and the macro pins by via stacks, with
-no strap on M3 to M7. M9 straps repeat every 5.4 um, and M8 straps at the
-same pitch run the full core width, over the memories too, and carry current
-sideways to the M9 straps between bumps. The memories obstruct M1 to M4
+no strap on M3 to M7. M9 straps of 0.8 um and M8 straps of 0.4 um repeat
+every 2.7 um for each net. The M8 straps run the full core width, over the
+memories too, and carry current sideways to the M9 straps under the bumps. The memories obstruct M1 to M4
 only. Each M4 supply stripe of a memory is joined by a stack to every M9
 strap of its net that crosses it, except where an M8 strap of the other net
 lies in the way. Each M8 strap lies over a rail of its own net, which it
