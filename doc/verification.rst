@@ -338,9 +338,9 @@ machine proof backs them.
    * - 23
      - ``prach_detector``, line 38: bit 4 of ``accumulate_hold`` stuck at 0
      - Not analysed
-     - Survived in a CI trial of commit d595ed5 on a loaded machine (27 of
-       30 caught, the bar still met); it was not among the survivors of
-       the earlier runs
+     - Survived in two CI trials on a loaded machine (27 of 30 caught, the
+       bar still met) and was caught in a third on the same RTL; the
+       survival may come from a time-out rather than the bench
 
 Mutant 18 differs from the design only in the cycle after the first edge of
 a reset, and only if a mixer slot was then in the last multiplier stage,

@@ -17,3 +17,13 @@ flow-06,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir; drc; gatesim time-o
 flow-07a,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir 40% VSS; drc),+19.2 (SS func),0.0,+9.7 (FF),not kept,"0 router; 20,415 DRC (M5.W.3)",39413 (54.8%),runs/flow-07-grid.rst
 flow-07b,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (ir 29.7% VSS),+30.8 (SS func),0.0,+8.1 (FF shift),"24 edges listed, none short",0 router; 0 DRC,39441 (54.9%),runs/flow-07-grid.rst
 ci-place-07,frozen RTL (DECIM_MULTIPLIERS 6),place (CI from a clean checkout of commit 5d054bc),-85.1,-7670.5,-0.4 (before hold repair),,not run,,make timing in CI
+flow-08a,frozen RTL (DECIM_MULTIPLIERS 6),GDS (rebuild of commit f97c1ad; ir 30.45% VDD with the centred feed),+30.8 (SS func),0.0,+8.1 (FF shift),,0 router,39441 (55%),runs/flow-08-closure.rst
+flow-08b,frozen RTL (DECIM_MULTIPLIERS 6),GDS (M8 over the memories; ir 5.37% VDD),not run,not run,not run,,976 router,38889 (54%),runs/flow-08-closure.rst
+flow-08c,frozen RTL (DECIM_MULTIPLIERS 6),GDS (rail stacks on their own rail; ir 5.38% VDD),+23.4 (SS func),0.0,+6.2 (FF),,0 router,39393 (55%),runs/flow-08-closure.rst
+place2,frozen RTL (DECIM_MULTIPLIERS 6),place (repair at high effort),-13.9,-57.5,,,not run,,make timing; runs/flow-08-closure.rst
+flow-08d,frozen RTL (DECIM_MULTIPLIERS 6),GDS (chains by leaf; hold margins by class; ir 5.37% VDD),+33.5 (SS func),0.0,+6.6 (FF shift),,0 router,38644 (54%),runs/flow-08-closure.rst
+flow-08e,frozen RTL (DECIM_MULTIPLIERS 6),GDS (M8 every 2.7 um; drop estimate 4.42% VDD),not run,not run,not run,,0 router,38817 (54%),runs/flow-08-closure.rst
+flow-08f,frozen RTL (DECIM_MULTIPLIERS 6),GDS (M8 and M9 every 2.7 um; drop estimate 3.31% VDD),+23.8 (SS func),0.0,+5.7 (FF),,0 router,38707 (54%),runs/flow-08-closure.rst
+flow-08g,frozen RTL (DECIM_MULTIPLIERS 6),GDS (delay-line column aligned west; drop estimate 3.13% VDD),not run,not run,not run,,0 router,38672 (54%),runs/flow-08-closure.rst
+ci-place-08,frozen RTL (DECIM_MULTIPLIERS 6),place (CI from a clean checkout of commit bc60ee2),+6.4,0.0,-0.8 (before hold repair),,not run,,make timing in CI
+ptrial,frozen RTL (DECIM_MULTIPLIERS 6),place (port buffers kept from global placement on),-27.6,-352.2,-1.4 (before hold repair),,not run,,make timing; runs/flow-08-closure.rst

@@ -9,102 +9,125 @@ detections leave on a 64-bit report stream with their timing advance and
 power. The block is flat, on ASAP7, clocked at 1,105.92 MHz, with 14 SRAM
 macros on the memory release without the 256x256 instance.
 
-![Routed layout: memory row along the north edge, delay-line column at the east edge, sample and report pins on the south edge](doc/images/layout.png)
+![Floorplan of the final layout: eleven 256x128 memories along the north edge, the delay-line column at the east edge, the placed logic below, sample, strobe and report pins on the south edge and the register port, clocks, resets and scan on the west edge](doc/images/floorplan.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), with the
-ports and registers in [doc/interface.rst](doc/interface.rst) and the review
-of the plan in [doc/design_review.rst](doc/design_review.rst).
+ports and registers in [doc/interface.rst](doc/interface.rst), the review of
+the plan in [doc/design_review.rst](doc/design_review.rst), the integration
+notes for the SoC in [doc/integration.rst](doc/integration.rst) and the
+record of the memory rebank in [doc/rebank.rst](doc/rebank.rst).
+
+## Release 1.0
+
+This commit is release 1.0 of `prach`. It is **not signed off**.
+`make signoff` on commit 6b3d847, whose flow and checks this commit carries
+unchanged, is run flow-08. When this commit was made, every check of that
+run had reported except routing, and none had failed outside two items that
+stay open in
+`signoff/pending`: the static drop on `VDD` (3.13% against 3%) and the port
+buffer of `sample_tvalid`. The hand-off views come from that layout, the
+best routed database: `make handoff` builds them. `signoff run
+signoff/prach.toml --release` was not run, since it allows nothing open.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit named
-under State. Run records are in [runs/](runs/).
+Figures come from the runs named in the last column. flow-08 is the whole
+sign-off run on commit 6b3d847 (`make signoff` from a clean build, with
+`--record`); its figures stand in `runs/signoff.csv`. Run records are in
+[runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +30.8 ps routed (func, SS); +15.8 ps after the tree in the flow's estimate; -85.1 ps placed with ideal clocks | sign-off, flow-07b; flow log; CI placement (ci-place-07) |
-| Hold | 8 ps uncertainty, FF too | worst hold slack +8.1 ps (shift, FF; +10.1 ps in func) | sign-off, flow-07b |
-| Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-07b |
-| Scan shift | 100 MHz on both clocks, 12 chains | 12 chains, 30,784 scan flops, 10 synchronizer flops off them | sign-off slack; `make check-layout`; `make scan-shift` |
-| Cells | about 50,000 | 118,511 after synthesis at 6 decimator lanes (the nearest setting); 141,751 in the final layout, 13,668 of them hold buffers; see State | synthesis and flow-07b |
-| SRAM macros | 14, no 256x256 instance | 14; no withdrawn shape in the netlist or GDS | synthesis and `make check-withdrawn`, `make final-withdrawn` |
-| LTE report latency | at most 150,000 cycles, 16 roots | 142,349 | bench `workload` |
-| NR report latency | at most 25,000 cycles, 8 roots | 19,356 | bench `workload` |
-| Sample stalls | none | 0 in every run | bench |
-| Outline | rectangle 1.6 to 1, long edge south, 53% utilization | frozen at RTL freeze: die 344.736 x 215.460 um (74,277 um2), core 340.416 x 211.140 um; 53.0% placed, 54.9% final with the tree and hold buffers | flow-06b, flow-07b; `make final-targets` |
-| SLVT share | at most 25% of cells | 5.0% (7,104 of 141,751 cells) in the final layout | `make final-targets`, flow-07b |
-| South pin order | fabric order, stream 0 westmost, I before Q, LSB first | 327 pins in order | `make check-layout`, `make final-layout` |
+| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +40.2 ps routed (func, SS); placed with ideal clocks -27.6 ps in CI on the port-buffer fix (+6.4 ps before it, -85.1 ps in flow-07b's time) | sign-off, flow-08; CI trials |
+| Hold | 8 ps uncertainty, FF too | worst hold slack +8.6 ps (func, FF) and +6.6 ps (shift, FF), both on a scan link | sign-off, flow-08 |
+| Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-08 |
+| Scan shift | 100 MHz on both clocks, 12 chains | 12 chains (11 x 2,690 on `clk`, 1,194 on `reg_clk`), 30,784 scan flops, 96% of the links under one clock-tree leaf; every chain shifts | sign-off slack, `make scan-shift`, flow-08 |
+| Cells | about 50,000 | 118,511 after synthesis at 6 decimator lanes (the nearest setting); 132,221 in the final layout, 4,261 of them hold buffers (13,668 in flow-07b); see State | synthesis and flow-08 |
+| SRAM macros | 14, no 256x256 instance | 14; no withdrawn shape in the netlist or GDS | synthesis, `make final-withdrawn`, flow-08 |
+| LTE report latency | at most 150,000 cycles, 16 roots | 142,349 | bench `workload`, flow-08 |
+| NR report latency | at most 25,000 cycles, 8 roots | 19,356 | bench `workload`, flow-08 |
+| Sample stalls | none | 0 in every run | bench, flow-08 |
+| Outline | rectangle 1.6 to 1, long edge south, 53% utilization | frozen: die 344.736 x 215.460 um (74,277 um2), core 340.416 x 211.140 um; 53.8% in the final layout with the tree and hold buffers | `make final-targets`, flow-08 |
+| SLVT share | at most 25% of cells | 5.2% (6,926 of 132,221 cells) | `make final-targets`, flow-08 |
+| South pin order | fabric order, stream 0 westmost, I before Q, LSB first | 327 pins in order in the placed layout, the abstract and the GDS labels | `make check-layout`, `make pin-order`, `make handoff`, flow-08 |
 | Layers | signals M1 to M7, power M8 and M9 | as specified | `make check-layout`, sign-off routing |
-| Static IR drop | at most 3% per rail | **missed**: 29.7% on VSS and 5.6% on VDD, at the memories on the east edge (listed in `signoff/pending`) | sign-off, flow-07b |
-| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples), 0 router markers, routing and LVS pass | sign-off, flow-07b |
-| Power | workload activity for the drop | 133.1 mW at the workload, 84.5 mW of it in the memories (estimate: typical-only memory views) | sign-off, flow-07b |
-| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL, and on the synthesized and final netlists from four starts each; 99.3% lines, 98.2% branches; 28 of 30 and 18 of 20 mutants caught | CI, sign-off |
-| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in 41 s; sign-off equiv passes | CI, sign-off |
+| Static IR drop | at most 3% per rail | **missed on `VDD`**: 3.13% (21.9 mV) at the register file; `VSS` 1.52% (10.6 mV). The memories count at their Liberty power plus the specified power (listed in `signoff/pending`) | sign-off, flow-08 |
+| Port buffers | a buffer at every port | **missed** at `sample_tvalid`: the timing-driven placement took its buffer out (listed in `signoff/pending`); fixed after the release, not yet run whole | sign-off electrical, flow-08 |
+| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples), LVS passes; the routing check had not reported when this commit was made (0 markers in the flow) | sign-off, flow-08 |
+| Power | workload activity for the drop | power check passes (figure not yet written when this commit was made); 131.1 mW on the same grid before the column change (flow-08d) | sign-off, flow-08 and flow-08d |
+| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 27 of 30 and 18 of 20 mutants caught in CI | CI, sign-off |
+| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in 152 s in CI; sign-off equiv passes | CI trial, flow-08 |
 
 ## State
 
-The block is **not signed off**. The last whole run, flow-07b, is
-`make signoff SIGNOFF_JOBS=13 SIGNOFF_FLAGS=--record` on the RTL and flow of
-commit a7f4356, whose own checks ran with the final-layout check of commit
-5d054bc. It ended in SIGNOFF FAIL on one check, ir, with the static drop
-over its 3% on both rails. Every other check passed or had nothing to judge:
-gate simulation, DRC, LVS, routing, crossings, and slack in both modes at
-SS, TT and FF among them. The project's own checks passed, and their
-demonstrations failed as they should. The ir items stand in
-`signoff/pending` with their figures and cause. The figures above come from
-that run, and for the bench, coverage, mutants and equivalence also from CI
-on this commit's RTL.
+The block is **not signed off**. The last whole run, flow-08, is
+`make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean
+build on commit 6b3d847. When this commit was made, its routing check was
+still running and its verdict not yet written; every other check had
+reported, with two items over their bars, both in `signoff/pending`:
+
+- The static drop on `VDD`, 3.13% (21.9 mV) at the register file of the delay-line
+  column. The memories count in the drop analysis at their Liberty power
+  plus the specification's per-macro power, which the command adds (the
+  register file at 7.6 mW where the specification gives 1.5 mW); with the
+  specification's powers alone the same grid drops 0.79% in an estimate.
+  Three grid changes took the drop from 30.5% down to this
+  ([runs/flow-08-closure.rst](runs/flow-08-closure.rst)). `VSS` passes
+  (1.52%).
+- The port buffer of `sample_tvalid`, which the repair inside timing-driven
+  global placement took out. The fix, which keeps the port buffers from
+  global placement on, came after the run and has not had a whole run: in
+  CI its placement kept the buffer.
+
+Everything else that had reported passed or had nothing to judge: slack
+and electrical limits in both modes at SS, TT and FF apart from that port,
+gate simulation, crossings, equivalence, power, DRC and LVS among them. The
+project's own checks passed on the same layout (`make own-checks`, run
+beside the sign-off). The figures above come from flow-08 unless the table
+names another run.
 
 The RTL is frozen (specification, RTL freeze) at commit 795bdd5, and the
-outline with it (specification, Floorplan; `flow/outline.mk`). Every later
-RTL change names its reason.
+outline with it (specification, Floorplan; `flow/outline.mk`).
 
 Closed:
 
 - The specification with its chapters, the port and register interface, and
-  the review table with a test or run for every finding of the plan's review
-  and of the second reading ([doc/design_review.rst](doc/design_review.rst)).
-- Bit-accurate models of every unit, composed into a chain model that gives
-  the expected report packets.
-- The RTL of every unit at full size, with 12 clock gates; unit tests of
-  every unit against its model.
-- The top-level testbench, eight runs from the specification, with the
-  workload's latency figures, coverage above 98% in CI and the mutant bars
-  met.
+  the review table with a test or run for every finding of the plan's review.
+- Bit-accurate models of every unit, the RTL of every unit at full size with
+  12 clock gates, unit tests against the models, and the top-level testbench
+  with its eight runs and the workload's latency figures.
 - Constraints for the functional and shift modes; synthesis, floorplan,
-  power grid, scan and placement; clock tree with the memory clock pins on
-  the register tree, routing with no router marker, GDS without any 256x256
-  view, and the hand-off views (`make handoff`).
+  power grid over the memories, scan, placement, clock tree with the memory
+  clock pins on the register tree, routing with no router marker, and GDS
+  without any 256x256 view.
+- Hold repair by class: margins set from the measured correlation, and the
+  scan chains ordered by clock-tree leaf after the tree, which cut the hold
+  buffers from 13,668 to 4,261.
+- Placement-stage timing: the placement repair at the tool's higher effort
+  took CI's placed slack from -85.1 ps to within 5% of the period.
+- The hand-off views (`make handoff`) with the pin-order check, the
+  integration notes and the record of the rebank.
 - The project's own checks: scan shift through all 12 chains, four-state
-  reset, the three-cycle store read and the layout targets, each shown
-  failing on a spoiled input ([doc/checks.rst](doc/checks.rst)).
-- The reset crossing: the synchronizer's test-mode select is built of kept
-  terms, and each port handshake has its own last stage (runs/flow-06).
-- RTL freeze and the frozen outline.
-- `make signoff` end to end on the full design, both modes at three
-  corners, every check: DRC clean after the grid fixes of runs/flow-07,
-  gate simulation within the doubled time-out, the run's figures recorded
-  in `runs/signoff.csv`.
+  reset, the three-cycle store read, the layout targets and the pin order,
+  each shown failing on a spoiled input ([doc/checks.rst](doc/checks.rst)).
 
 Open:
 
-- Static IR drop: 29.7% on `VSS` and 5.6% on `VDD` in flow-07b, at the
-  memories on the east edge. The M8 straps stop where the memories begin,
-  so the M9 straps over the east column and the profile memory reach the
-  mesh only beyond them, about 30 um east of the last `VSS` bump of the
-  assumed 50 um grid. Carrying M8 over the memories, or a bump column at the
-  east edge, are the next steps (runs/flow-07-grid.rst).
+- The static drop on `VDD` and the port buffer of `sample_tvalid`, as above.
+  The next whole run, on the fix, decides the second.
 - Only 154 of the die's 770 DRC windows are checked in a run, as the
   sign-off command samples them.
 - The cell count is 118,511 after synthesis against the planned 50,000, at
-  the smallest decimator setting, and the layout adds 13,668 hold buffers,
-  most of them on scan links. The specification (Size) gives the counts and
-  the correction.
-- Timing margins are thin: setup +30.8 ps at SS and hold +8.1 ps at FF.
-- Placed timing with ideal clocks is -85.1 ps in CI, beyond 5% of the period; the
-  tree step's repair brings it to +15.8 ps before routing.
-- Four mutants survive that change nothing the ports show; the test plan
-  lists them.
+  the smallest decimator setting. The specification (Size) gives the counts
+  and the correction.
+- Hold margins are thin at the scan links: +6.6 ps at FF in shift.
+- Five mutants survive; the test plan argues four of them equivalent without
+  a machine proof, and the fifth (23) is not analysed.
+- The bench's runs take 50 s in all, over the 40 s that keeps gate
+  simulation and mutants quick.
+- A possible NR hang, found by reading the RTL: an armed NR slot whose beat 0
+  comes while a captured NR occasion still runs stops the interpolator's
+  grid, so that capture never ends. The bench has no case for it.
 
 ## Building and testing
 
@@ -124,14 +147,19 @@ link to a cache folder.
 whole sign-off (`signoff run signoff/prach.toml`, both modes at the slow,
 typical and fast corners) with `SIGNOFF_JOBS` cores, and then the project's
 own checks of the same layout (`make own-checks`). `make own-checks-demo`
-shows each own check failing on a spoiled input, and `make handoff` writes
-the hand-off views.
+shows each own check failing on a spoiled input. `make handoff` writes the
+hand-off views of the final layout into `build/handoff/` (GDS, abstract,
+netlist, Liberty and SPEF at SS, TT and FF, and the constraints of both
+modes) and holds their south pins to the fabric's order;
+[doc/integration.rst](doc/integration.rst) says which view serves which
+step. `make floorplan-image`, `make image`, `make clock-report` and
+`make read-path` draw and report the final layout.
 
 Needed tools: the sign-off command `signoff`, Verilator, OpenROAD with
-OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, KLayout and Python 3 with numpy.
-The synthesis, place-and-route, simulation and equivalence tools that the
-flow runs, and which step each one runs, are listed in
-[tools/README.rst](tools/README.rst).
+OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, KLayout, ImageMagick and
+Python 3 with numpy. The synthesis, place-and-route, simulation and
+equivalence tools that the flow runs, and which step each one runs, are
+listed in [tools/README.rst](tools/README.rst).
 
 ## Repository
 
@@ -142,7 +170,8 @@ flow runs, and which step each one runs, are listed in
 | `model/` | Bit-accurate Python models and the filter and table generators |
 | `tb/`, `tests/` | Top-level testbench, case generator and generated cases, unit tests |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/`, `tools/` | Technology set-up, floorplan, grid, scan, placement and checks; the tool layer |
+| `flow/`, `tools/` | Technology set-up, floorplan, grid, scan, placement, checks and hand-off views; the tool layer |
+| `checks/` | The project's own checks of the final layout |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of layout runs and a record of each run that decided something |
-| `doc/` | Specification, chapters and integration notes |
+| `doc/` | Specification, chapters, integration notes and the rebank record |
