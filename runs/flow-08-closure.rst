@@ -236,10 +236,8 @@ Flow-08 is ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
 from a clean build on commit 6b3d847: the grid of flow-08g, the chains and
 margins of flow-08d and the placement repair of place2. A first start on
 commit 03c0e1d was stopped when its electrical check failed on the port
-buffer below. When this record was written, every check had reported except
-routing, whose tiles were still running, and the verdict, the record of the
-figures and the project's own checks that follow it were not yet written.
-The lines reported by then:
+buffer below. The run ended in SIGNOFF FAIL, in 111 minutes of checks
+after the rebuild:
 
 .. code-block:: text
 
@@ -274,6 +272,12 @@ The lines reported by then:
            fail drop/VDD: 3.1344 % (at most 3), 21.9 mV at u_transform.g_pair[0].u_first.g_memory.u_delay.g_128.u_sram.u_macro (330.016, 48.336) [open: 3
    PASS  mutants      2 of 2 items passed, 6105 s
    PASS  drc          3 of 3 items passed, 6148 s
+   PASS  routing      6 of 6 items passed, 6653 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL prach (not signed off): 26 passed; failed: electrical; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -298,15 +302,17 @@ The lines reported by then:
      - 5.2%
    * - Power at the workload
      - 133.1 mW
-     - passed, figure not yet written
+     - 131.4 mW
    * - Drop, ``VDD`` and ``VSS``
      - 5.6% and 29.7% (old feed)
      - 3.13% (21.9 mV) and 1.52%
    * - Router markers, DRC
      - 0, 0
-     - DRC 0 judged (154 of 770 windows); routing not yet reported
+     - 0, 0 (154 of 770 windows)
 
-The electrical check failed on one port: ``sample_tvalid`` met an AND gate
+The ``electrical`` row was not yet in the pending list when the run
+started, so it counts as a failure, and the drop as open. The electrical
+check failed on one port: ``sample_tvalid`` met an AND gate
 with no buffer between. The repair inside timing-driven global placement had
 taken out the input buffer that port buffering put there, before the
 placement hook set the option that keeps port buffers. A hook before global
