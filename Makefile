@@ -79,7 +79,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sum
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # Placement, with the scan chains stitched after global placement
-STAMP_INPUTS_place = $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/parasitics.tcl flow/scan_stitch.tcl flow/repair_placed.tcl tools/repair_settings.tcl flow/check_placed.tcl flow/checks.tcl
+STAMP_INPUTS_place = $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/parasitics.tcl flow/scan_stitch.tcl flow/repair_placed.tcl flow/place_settings.tcl tools/repair_settings.tcl flow/check_placed.tcl flow/checks.tcl
 $(BUILD)/stamps/place.sum: $(ORFS_RESULTS)/2_floorplan.odb
 $(BUILD)/results/place/prach.def: $(BUILD)/stamps/place.sum
 	$(LAYOUT_FLOW) do-place

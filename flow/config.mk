@@ -55,6 +55,7 @@ export FASTROUTE_TCL = $(PRACH_ROOT)/flow/global_route.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PRACH_ROOT)/flow/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL = $(PRACH_ROOT)/flow/scan_stitch.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(PRACH_ROOT)/flow/repair_placed.tcl
