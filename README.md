@@ -19,7 +19,7 @@ record of the memory rebank in [doc/rebank.rst](doc/rebank.rst).
 
 ## Release 1.0
 
-This commit is release 1.0 of `prach`. It is **not signed off**.
+Release 1.0 of `prach` is commit 4d8ce9b. It is **not signed off**.
 `make signoff` on commit 6b3d847, whose flow and checks the release carries
 unchanged, is run flow-08: SIGNOFF FAIL, 26 checks passed, electrical failed
 and ir open. Two items stay open in
@@ -27,6 +27,11 @@ and ir open. Two items stay open in
 buffer of `sample_tvalid`. The hand-off views come from that layout, the
 best routed database: `make handoff` builds them. `signoff run
 signoff/prach.toml --release` was not run, since it allows nothing open.
+
+After the release, commits 0d5363a and 6128d4e keep the port buffers from
+global placement on, which mends the `sample_tvalid` item. They pass CI,
+where the placement kept that buffer at -27.6 ps placed slack, but have not
+had a whole run, so the figures below are still those of flow-08.
 
 ## Targets and results
 
@@ -37,7 +42,7 @@ sign-off run on commit 6b3d847 (`make signoff` from a clean build, with
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +40.2 ps routed (func, SS); placed with ideal clocks +6.4 ps in CI (-85.1 ps before the placement repair change) | sign-off, flow-08; CI trials |
+| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +40.2 ps routed (func, SS); placed with ideal clocks -27.6 ps in CI on the port-buffer fix (+6.4 ps before it, -85.1 ps in flow-07b's time) | sign-off, flow-08; CI trials |
 | Hold | 8 ps uncertainty, FF too | worst hold slack +8.6 ps (func, FF) and +6.6 ps (shift, FF), both on a scan link | sign-off, flow-08 |
 | Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-08 |
 | Scan shift | 100 MHz on both clocks, 12 chains | 12 chains (11 x 2,690 on `clk`, 1,194 on `reg_clk`), 30,784 scan flops, 96% of the links under one clock-tree leaf; every chain shifts | sign-off slack, `make scan-shift`, flow-08 |
@@ -51,7 +56,7 @@ sign-off run on commit 6b3d847 (`make signoff` from a clean build, with
 | South pin order | fabric order, stream 0 westmost, I before Q, LSB first | 327 pins in order in the placed layout, the abstract and the GDS labels | `make check-layout`, `make pin-order`, `make handoff`, flow-08 |
 | Layers | signals M1 to M7, power M8 and M9 | as specified | `make check-layout`, sign-off routing |
 | Static IR drop | at most 3% per rail | **missed on `VDD`**: 3.13% (21.9 mV) at the register file; `VSS` 1.52% (10.6 mV). The memories count at their Liberty power plus the specified power (listed in `signoff/pending`) | sign-off, flow-08 |
-| Port buffers | a buffer at every port | **missed** at `sample_tvalid`: the timing-driven placement took its buffer out (listed in `signoff/pending`); the fix comes after this release | sign-off electrical, flow-08 |
+| Port buffers | a buffer at every port | **missed** at `sample_tvalid`: the timing-driven placement took its buffer out (listed in `signoff/pending`); fixed after the release, not yet run whole | sign-off electrical, flow-08 |
 | DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples), 0 router markers, routing and LVS pass | sign-off, flow-08 |
 | Power | workload activity for the drop | 131.4 mW at the workload (estimate: the memories count their typical-only Liberty power plus the specified power) | sign-off, flow-08 |
 | Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 27 of 30 and 18 of 20 mutants caught in CI | CI, sign-off |
@@ -75,9 +80,9 @@ as a failure):
   ([runs/flow-08-closure.rst](runs/flow-08-closure.rst)). `VSS` passes
   (1.52%).
 - The port buffer of `sample_tvalid`, which the repair inside timing-driven
-  global placement took out. The fix keeps the port buffers from global
-  placement on; in a CI trial its placement kept the buffer, and it comes
-  after this release.
+  global placement took out. The fix, which keeps the port buffers from
+  global placement on, came after the run and has not had a whole run: in
+  CI its placement kept the buffer.
 
 Everything else passed or had nothing to judge: slack and electrical
 limits in both modes at SS, TT and FF apart from that port, gate
@@ -115,7 +120,7 @@ Closed:
 Open:
 
 - The static drop on `VDD` and the port buffer of `sample_tvalid`, as above.
-  The next whole run, on the fix, decides the second.
+  The next whole run, on commit 6128d4e or later, decides the second.
 - Only 154 of the die's 770 DRC windows are checked in a run, as the
   sign-off command samples them.
 - The cell count is 118,511 after synthesis against the planned 50,000, at
