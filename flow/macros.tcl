@@ -128,11 +128,38 @@ set column_top [expr {$row_y - 2 * $halo_y}]
 set y $column_top
 set column_width 0.0
 
+# Count the VDD stripes of a memory that lie clear of the M8 straps
+# The M8 straps of both nets repeat every 2.7 um, VSS centred on the core's
+# south edge and VDD 0.81 um above it. A memory stripe within 0.3 um of a
+# strap centre gets no stack to M9, or one short array to a VDD strap.
+proc clear_stripes {inst bottom} {
+  global to_um core_bottom supply_pitch
+  set count 0
+  foreach mpin [[[$inst getMaster] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M4"} {
+        continue
+      }
+      set centre [expr {$bottom + ([$box yMin] + [$box yMax]) / 2.0 * $to_um}]
+      set clear 1
+      foreach offset {0.0 0.81} {
+        set phase [expr {fmod($centre - $core_bottom - $offset + 10 * $supply_pitch, $supply_pitch)}]
+        if {min($phase, $supply_pitch - $phase) < 0.3} {
+          set clear 0
+        }
+      }
+      incr count $clear
+    }
+  }
+  return $count
+}
+
 # Align the column on its west side
 # The register file draws about 7.6 mW in 234 um2 in the drop analysis, the
 # densest load of the block, and its nearest VDD bumps stand 25 um to the
 # west. Against the west side of the column it stands 8.4 um nearer them,
 # and its pins nearer the transform engine.
+set supply_pitch 2.7
 set widest 0.0
 foreach key {0 1 2} {
   set widest [expr {max($widest, [width_of [dict get $delay_lines $key]])}]
@@ -148,7 +175,37 @@ foreach key {0 1 2} {
     set y $column_top
     set bottom [expr {$y - [height_of $inst]}]
   }
-  place $inst [expr {$column_right - $widest}] $bottom R0
+  set x [expr {$column_right - $widest}]
+
+  # Centre the register file on a VDD strap of M9
+  # The drop analysis feeds a memory at the middle of each supply stripe,
+  # and the register file's middle otherwise falls under a VSS strap, so
+  # its VDD current ran 1.2 to 3.8 um along 0.096 um M4 to the nearest
+  # stack. The M9 straps of each net repeat every 2.7 um from the core's
+  # west edge, VDD first.
+  if {$key == 2} {
+    set centre [expr {$x + [width_of $inst] / 2.0}]
+    set strap [expr {$core_left + ceil(($centre - $core_left) / $supply_pitch) * $supply_pitch}]
+    set x [expr {$strap - [width_of $inst] / 2.0}]
+
+    # Lower it to where most of its VDD stripes are clear of M8
+    # Only those get a stack at each VDD strap of M9. In the plain position
+    # 7 of its 18 stripes were.
+    set track_pitch 0.048
+    set best [clear_stripes $inst $bottom]
+    set best_bottom $bottom
+    for {set step 1} {$step * $track_pitch < $supply_pitch} {incr step} {
+      set trial [expr {$bottom - $step * $track_pitch}]
+      set count [clear_stripes $inst $trial]
+      if {$count > $best} {
+        set best $count
+        set best_bottom $trial
+      }
+    }
+    set bottom $best_bottom
+    puts "macros: [$inst getName] has $best VDD stripes clear of the M8 straps"
+  }
+  place $inst $x $bottom R0
   set column_width [expr {max($column_width, [width_of $inst])}]
   set y [expr {$bottom - 2 * $halo_y}]
 }
