@@ -69,7 +69,7 @@ memories' clock pins hang on the register tree beside their pins, so the
 memories are clocked with the registers that read them. The insertion delay
 below is the latest rising arrival at the register clock pins, and the skew
 the spread between the earliest and the latest, measured on the routed
-layout of run flow-08 (commit 6b3d847) with extracted parasitics by
+layout of run flow-09 (commit cdca9fc) with extracted parasitics by
 ``make clock-report``. Use the mean when you balance the top-level tree
 against the block.
 
@@ -84,43 +84,43 @@ against the block.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 306.9
-     - 326.9
-     - 363.5
-     - 56.5
+     - 323.7
+     - 336.5
+     - 363.4
+     - 39.8
    * - ``clk``
      - TT
-     - 231.6
-     - 243.4
-     - 271.9
-     - 40.3
+     - 243.6
+     - 251.2
+     - 269.6
+     - 26.0
    * - ``clk``
      - FF
-     - 187.8
-     - 197.0
-     - 221.0
-     - 33.2
+     - 197.4
+     - 203.6
+     - 217.4
+     - 20.0
    * - ``reg_clk``
      - SS
-     - 223.5
-     - 226.3
-     - 228.3
-     - 4.8
+     - 222.9
+     - 227.2
+     - 229.3
+     - 6.4
    * - ``reg_clk``
      - TT
      - 167.1
-     - 169.0
-     - 171.0
-     - 3.8
+     - 169.2
+     - 171.1
+     - 4.0
    * - ``reg_clk``
      - FF
-     - 134.8
-     - 136.8
-     - 138.9
-     - 4.1
+     - 134.3
+     - 136.6
+     - 138.6
+     - 4.3
 
-The 15 memory clock pins of ``clk`` arrive between 273.5 ps and 346.6 ps at
-SS, with a mean of 320.2 ps against 326.9 ps at the registers.
+The 15 memory clock pins of ``clk`` arrive between 290.2 ps and 352.4 ps at
+SS, with a mean of 337.5 ps against 336.5 ps at the registers.
 
 Both resets are active low and asynchronous at the pins. Each is taken
 through its own three-flop synchronizer, so you can assert and release them
@@ -256,8 +256,9 @@ Known limits
 * The memories have typical-only timing views, with a 10% derate at every
   corner. Every figure that touches a memory (the read path, clock-to-output
   and setup at its pins, its power) is an estimate.
-* The drop analysis counts each memory at the power that the specification
-  gives it, not at a measured power.
+* The drop analysis counts each memory at its typical-only Liberty power
+  plus the specification's per-macro power (the register file at 7.6 mW,
+  where the specification gives 1.5 mW), not at a measured power.
 
 Hand-off views
 --------------

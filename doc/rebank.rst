@@ -188,7 +188,11 @@ The routed wire counts every net that the path drives, branches to other
 loads included. The old-plan wires are scaled from the rebank's by the
 positions of the read pins, since its row would have spread them over
 238 um against 264 um now. The read path is not the block's worst path,
-which has +33.0 ps at SS in the same layout by the same report. You can refresh these figures
+which has +33.0 ps at SS in the same layout by the same report. The
+signed-off layout of run flow-09 (commit cdca9fc), with the same memory row,
+gives +114.7 ps on the worst read path (store bank 7, ``rd_out[17]`` to
+``read_data[17]``) and +202.8 ps from the address registers to a bank, by the
+same report. You can refresh these figures
 on a finished layout with ``make read-path``, which writes them into
 ``results/final/read_path.rpt`` of the build folder.
 

@@ -294,6 +294,15 @@ joins by a via stack beside every crossing with an M9 strap of that net.
 Every stack keeps to four cuts a row, so that its pads meet the width rules
 of M5 and M7.
 
+A stack from a memory stripe has a single V5 cut (11.8 ohm), so a memory's
+drop depends mostly on how many stacks its stripes get. The register file of
+the 128-point delay line is the densest load of the block, so it is aligned
+to the mesh within the column: its middle is centred on a
+``VDD`` strap of M9, and it is set at the height (on the 0.048 um M4 track
+grid) where most of its 18 ``VDD`` stripes lie at least 0.3 um from every M8
+strap centre, 13 of them in the layout. Each such stripe gets a stack at
+every ``VDD`` strap of M9 that crosses it.
+
 The static drop is at most 3% of the supply on each rail, at the workload's
 power with 3.0 mW for each 256x128 macro, 2.0 mW for the 256x64 and 1.5 mW
 for each of the other two. The sign-off analysis runs at the typical corner

@@ -27,3 +27,7 @@ flow-08f,frozen RTL (DECIM_MULTIPLIERS 6),GDS (M8 and M9 every 2.7 um; drop esti
 flow-08g,frozen RTL (DECIM_MULTIPLIERS 6),GDS (delay-line column aligned west; drop estimate 3.13% VDD),not run,not run,not run,,0 router,38672 (54%),runs/flow-08-closure.rst
 ci-place-08,frozen RTL (DECIM_MULTIPLIERS 6),place (CI from a clean checkout of commit bc60ee2),+6.4,0.0,-0.8 (before hold repair),,not run,,make timing in CI
 ptrial,frozen RTL (DECIM_MULTIPLIERS 6),place (port buffers kept from global placement on),-27.6,-352.2,-1.4 (before hold repair),,not run,,make timing; runs/flow-08-closure.rst
+swap,frozen RTL (DECIM_MULTIPLIERS 6),GDS (register file under a VDD bump row; drop estimate 3.18% VDD),not run,not run,not run,,0 router,not kept,runs/flow-09-register-file.rst
+align,frozen RTL (DECIM_MULTIPLIERS 6),GDS (register file centred on a VDD strap of M9; drop estimate 3.01% VDD),not run,not run,not run,,0 router,not kept,runs/flow-09-register-file.rst
+align2,frozen RTL (DECIM_MULTIPLIERS 6),GDS (register file also lowered 0.288 um; drop estimate 2.51% VDD),not run,not run,not run,,0 router,not kept,runs/flow-09-register-file.rst
+flow-09,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (SIGNOFF PASS; ir 2.52% VDD),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/flow-09-register-file.rst
