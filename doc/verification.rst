@@ -301,12 +301,13 @@ alone with::
 
    signoff run signoff/prach.toml --only mutants --out build/mutants-dev/run -j 4
 
-Each of the four survivors was traced to the logic it changes. None of them
+Each of the four survivors (18, 21, 97 and 108) was traced to the logic it changes. None of them
 changes a port in any run that keeps the interface specification's rules,
 so no run of the bench can catch them. The verdicts rest on reading the RTL.
 A sequential equivalence proof of mutant 18 over the mixer and decimator was
 tried and did not finish within the memory and time of the machine, so no
-machine proof backs them.
+machine proof backs them. Mutant 23 survives only where the check's own
+equivalence proof runs out of time, as the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +338,11 @@ machine proof backs them.
      - Argument below
    * - 23
      - ``prach_detector``, line 38: bit 4 of ``accumulate_hold`` stuck at 0
-     - Not analysed
-     - Survived in two CI trials on a loaded machine (27 of 30 caught, the
-       bar still met) and was caught in a third on the same RTL; the
-       survival may come from a time-out rather than the bench
+     - Equivalent
+     - Proved by the sign-off's mutant check in run flow-09 (property
+       proved in 32.6 s of its 47 s CPU limit). In CI, on a loaded
+       machine, the same proof ran out of that limit, so the mutant counts
+       as a survivor there (27 of 30 caught, the bar still met)
 
 Mutant 18 differs from the design only in the cycle after the first edge of
 a reset, and only if a mixer slot was then in the last multiplier stage,

@@ -174,6 +174,20 @@ more margin; the run did not separate how much of the change comes from
 the kept port buffers, which change timing-driven global placement, and
 how much from the register file's move. Nothing was traded for area.
 
+CI placement
+------------
+
+``.ci/run`` on a clean checkout of commit 0eecdfa passed every step, with
+placed slack at -54.5 ps and TNS -559.7 ps with ideal clocks (``make
+timing``), against -27.6 ps in the CI trial of the port-buffer fix and
++6.4 ps at release 1.0. Of its 22 failing ends, 10 start at one register
+of the detector's noise divider (``u_detector.u_noise.divisor_2[6]`` to
+``remainder[4][*]``, the worst at -54.5 ps), 6 in the root multiplier of
+``prach_zc`` (down to -27.1 ps), 3 at the scan's read pointer, 2 at
+``scan_in`` ports and 1 in the store's write-back. These close after the tree: the routed
+layout's worst path is elsewhere, at +20.0 ps. The figure is 6.0% of the
+period, against the 5% asked, and is left open.
+
 Not checked
 -----------
 

@@ -31,3 +31,4 @@ swap,frozen RTL (DECIM_MULTIPLIERS 6),GDS (register file under a VDD bump row; d
 align,frozen RTL (DECIM_MULTIPLIERS 6),GDS (register file centred on a VDD strap of M9; drop estimate 3.01% VDD),not run,not run,not run,,0 router,not kept,runs/flow-09-register-file.rst
 align2,frozen RTL (DECIM_MULTIPLIERS 6),GDS (register file also lowered 0.288 um; drop estimate 2.51% VDD),not run,not run,not run,,0 router,not kept,runs/flow-09-register-file.rst
 flow-09,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (SIGNOFF PASS; ir 2.52% VDD),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/flow-09-register-file.rst
+ci-place-09,frozen RTL (DECIM_MULTIPLIERS 6),place (CI from a clean checkout of commit 0eecdfa),-54.5,-559.7,-0.9 (before hold repair),,not run,,make timing in CI; runs/flow-09-register-file.rst

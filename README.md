@@ -35,12 +35,13 @@ of `sample_tvalid`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run records are in
-[runs/](runs/).
+Figures come from the runs named in the last column: flow-09 is the whole
+sign-off run on commit cdca9fc, and the CI trial is `.ci/run` on a clean
+checkout of commit 0eecdfa. Run records are in [runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +20.0 ps routed (func, SS), in the interpolator's multiplier; placed with ideal clocks -27.6 ps in CI | sign-off, flow-09; CI trial |
+| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +20.0 ps routed (func, SS), in the interpolator's multiplier; placed with ideal clocks -54.5 ps in CI (6.0% of the period) | sign-off, flow-09; CI trial |
 | Hold | 8 ps uncertainty, FF too | worst hold slack +5.4 ps (func, FF) and +3.4 ps (shift, FF), both on the same scan link | sign-off, flow-09 |
 | Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-09 |
 | Scan shift | 100 MHz on both clocks, 12 chains | 12 chains (11 x 2,690 on `clk`, 1,194 on `reg_clk`), 30,784 scan flops; every chain shifts | sign-off slack, `make scan-shift`, flow-09 |
@@ -57,7 +58,7 @@ Figures come from the runs named in the last column. Run records are in
 | Port buffers | a buffer at every port | every port buffered | sign-off electrical, flow-09 |
 | DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples), 0 router markers, routing and LVS pass | sign-off, flow-09 |
 | Power | workload activity for the drop | 132.2 mW at the workload (estimate: the memories count their typical-only Liberty power plus the specified power) | sign-off, flow-09 |
-| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 28 of 30 and 18 of 20 mutants caught | sign-off, flow-09 |
+| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 28 of 30 and 18 of 20 mutants caught (27 of 30 in the CI trial) | sign-off, flow-09; CI trial |
 | Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in CI; sign-off equiv passes | CI, flow-09 |
 
 ## State
@@ -84,9 +85,7 @@ Closed:
 - Hold repair by class: margins set from the measured correlation, and the
   scan chains ordered by clock-tree leaf after the tree, which cut the hold
   buffers from 13,668 to about 4,250.
-- Placement-stage timing: the placement repair at the tool's higher effort
-  took CI's placed slack from -85.1 ps to within 5% of the period, and the
-  port buffers stay from global placement on.
+- The port buffers stay from global placement on.
 - The hand-off views (`make handoff`) with the pin-order check, the
   integration notes and the record of the rebank.
 - The project's own checks: scan shift through all 12 chains, four-state
@@ -101,9 +100,16 @@ Open:
   the smallest decimator setting. The specification (Size) gives the counts
   and the correction.
 - Hold margins are thin at the scan links: +3.4 ps at FF in shift.
+- Placement-stage timing: the placement repair at the tool's higher effort
+  took CI's placed slack from -85.1 ps to +6.4 ps at release 1.0, but it
+  moves with small changes to the layout, and on the signed-off flow it is
+  -54.5 ps (6.0% of the period, against about 5%). The worst placed paths
+  all start at one register of the detector's noise divider
+  (`u_detector.u_noise.divisor_2[6]`), and they close after the tree.
 - Four mutants survive; the test plan argues them equivalent without a
-  machine proof. A fifth (23) survived in two CI trials on a loaded machine
-  and was caught in flow-09 and a third trial; it is not analysed.
+  machine proof. A fifth (23) was proved equivalent by the sign-off's
+  mutant check in flow-09, but survives in CI, where the same proof runs out
+  of its CPU limit on a loaded machine.
 - The bench's runs take 43 s in all (flow-09), over the 40 s that keeps
   gate simulation and mutants quick.
 - An occasion that still runs at the beat 0 of the next armed subframe or
