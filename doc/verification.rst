@@ -400,7 +400,11 @@ Known gaps
   every run.
 * Occasions of one slot that overlap (``NR_PERIOD`` below R x 2,048 beats),
   and an occasion that is still running at the next slot's beat 0, are not
-  tested. The interface specification does not say whether an occasion
+  tested. A probe of the second on the RTL, in a scratch copy of the bench
+  (NR, 12 repetitions, ``NR_START`` 10,000, slots 0 and 1 armed), sent
+  the first occasion's first packet 141 beats after the second occasion's
+  last sample, with one overrun in its header, so its capture took the
+  second occasion's samples and the second was counted as an overrun. The interface specification does not say whether an occasion
   that starts while the overrun occasion before it is still being received
   is captured, so a run cannot know which packets to expect. Only there
   can a capture start while the resampler is near the start of another

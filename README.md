@@ -112,14 +112,17 @@ Open:
   of its CPU limit on a loaded machine.
 - The bench's runs take 43 s in all (flow-09), over the 40 s that keeps
   gate simulation and mutants quick.
-- An occasion that still runs at the beat 0 of the next armed subframe or
-  slot of its technology never ends its capture, found by reading the RTL:
-  the arm stops the interpolator's grid, so the memory stays held and every
-  later occasion of that technology counts as an overrun until a `clk`
-  reset. Only a start beat that puts the occasion past the end of its
-  subframe or slot (`LTE_START` above 6,144, or an NR occasion past beat
-  30,719 of its slot), with the next subframe or slot armed, reaches it. The
-  interface does not forbid such settings, and the bench has no case for it.
+- An occasion that still runs at beat 0 of the next armed subframe or slot
+  of its technology is reported wrongly, and the interface does not say
+  what should happen. The arm stops the interpolator's grid, so the
+  capture takes its remaining samples from the next occasion, which counts
+  as an overrun. A probe on the RTL (NR, 12 repetitions, `NR_START`
+  10,000, slots 0 and 1 armed; a scratch case, not in the bench) sent the
+  first occasion's first packet 141 beats after the second occasion's last
+  sample, with one overrun in its header. Only a start beat that puts an occasion
+  past the end of its subframe or slot (`LTE_START` above 6,144, or an NR
+  occasion past beat 30,719 of its slot), with the next one armed, reaches
+  it.
 
 ## Building and testing
 
