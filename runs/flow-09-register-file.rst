@@ -188,9 +188,23 @@ of the detector's noise divider (``u_detector.u_noise.divisor_2[6]`` to
 layout's worst path is elsewhere, at +20.0 ps. The figure is 6.0% of the
 period, against the 5% asked, and is left open.
 
+Second DRC draw
+---------------
+
+``signoff run signoff/prach.toml -D build=build/flow --only drc --seed 2``
+on the flow-09 layout drew another 154 windows and passed in 1,535 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1535 s
+           note: the deck ran on 154 of the die's 770 windows; --seed draws others
+           note: 338630 markers lie in 20 rules that stock blocks break too, and are not judged
+
 Not checked
 -----------
 
-DRC ran on the 154 windows that the command draws, as in every run. The
+DRC ran on the 154 windows of the whole run and on 154 of a second draw,
+which may share some of them, so at most 308 of the 770 windows are
+checked. The
 timing of trials swap, align and align2 was not run, and their drop figures
 are estimates until flow-09, which confirms align2's.

@@ -56,7 +56,7 @@ checkout of commit 0eecdfa. Run records are in [runs/](runs/).
 | Layers | signals M1 to M7, power M8 and M9 | as specified | `make check-layout`, sign-off routing |
 | Static IR drop | at most 3% per rail | `VDD` 2.52% (17.6 mV) and `VSS` 1.11% (7.8 mV), both at the register file; the memories count at their Liberty power plus the specified power | sign-off, flow-09 |
 | Port buffers | a buffer at every port | every port buffered | sign-off electrical, flow-09 |
-| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples), 0 router markers, routing and LVS pass | sign-off, flow-09 |
+| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples, and 154 more in a second draw), 0 router markers, routing and LVS pass | sign-off, flow-09; `--only drc --seed 2` |
 | Power | workload activity for the drop | 132.2 mW at the workload (estimate: the memories count their typical-only Liberty power plus the specified power) | sign-off, flow-09 |
 | Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 28 of 30 and 18 of 20 mutants caught (27 of 30 in the CI trial) | sign-off, flow-09; CI trial |
 | Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in CI; sign-off equiv passes | CI, flow-09 |
@@ -95,7 +95,8 @@ Closed:
 Open:
 
 - Only 154 of the die's 770 DRC windows are checked in a run, as the
-  sign-off command samples them.
+  sign-off command samples them. A second draw (`--seed 2`) on the flow-09
+  layout passed as well, so at most 308 windows are checked.
 - The cell count is 118,497 after synthesis against the planned 50,000, at
   the smallest decimator setting. The specification (Size) gives the counts
   and the correction.
