@@ -104,9 +104,9 @@ Open:
 - Placement-stage timing: the placement repair at the tool's higher effort
   took CI's placed slack from -85.1 ps to +6.4 ps at release 1.0, but it
   moves with small changes to the layout, and on the signed-off flow it is
-  -54.5 ps (6.0% of the period, against about 5%). The worst placed paths
-  all start at one register of the detector's noise divider
-  (`u_detector.u_noise.divisor_2[6]`), and they close after the tree.
+  -54.5 ps (6.0% of the period, against about 5%). Ten of its 22 failing
+  ends, the worst among them, start at one register of the detector's noise
+  divider (`u_detector.u_noise.divisor_2[6]`), and all close after the tree.
 - Four mutants survive; the test plan argues them equivalent without a
   machine proof. A fifth (23) was proved equivalent by the sign-off's
   mutant check in flow-09, but survives in CI, where the same proof runs out
