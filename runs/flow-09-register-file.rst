@@ -200,6 +200,18 @@ on the flow-09 layout drew another 154 windows and passed in 1,535 s:
            note: the deck ran on 154 of the die's 770 windows; --seed draws others
            note: 338630 markers lie in 20 rules that stock blocks break too, and are not judged
 
+Release run
+-----------
+
+``signoff run signoff/prach.toml -D build=build/flow --release`` on the
+same layout, without ``--record``, applied the release bars and compared
+its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

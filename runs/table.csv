@@ -33,3 +33,4 @@ align2,frozen RTL (DECIM_MULTIPLIERS 6),GDS (register file also lowered 0.288 um
 flow-09,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (SIGNOFF PASS; ir 2.52% VDD),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/flow-09-register-file.rst
 ci-place-09,frozen RTL (DECIM_MULTIPLIERS 6),place (CI from a clean checkout of commit 0eecdfa),-54.5,-559.7,-0.9 (before hold repair),,not run,,make timing in CI; runs/flow-09-register-file.rst
 drc-seed2,frozen RTL (DECIM_MULTIPLIERS 6),DRC of the flow-09 layout (second draw of 154 windows),,,,,0 DRC,,runs/flow-09-register-file.rst
+release-1.1,frozen RTL (DECIM_MULTIPLIERS 6),sign-off --release of the flow-09 layout (SIGNOFF PASS),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/flow-09-register-file.rst

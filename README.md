@@ -29,6 +29,11 @@ is empty. The figures below come from that run and stand in
 commits change documents only. `make handoff` builds the hand-off views
 from that layout.
 
+`signoff run signoff/prach.toml -D build=build/flow --release` on the same
+layout also ended in SIGNOFF PASS (29 checks passed, the record check
+among them, whose figures stayed within its bounds of flow-09's). Release 1.1
+is the commit that records it, with the layout of cdca9fc.
+
 Release 1.0 (commit 4d8ce9b) came before it and was not signed off: its
 run, flow-08, missed the static drop on `VDD` (3.13%) and the port buffer
 of `sample_tvalid`.
