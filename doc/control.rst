@@ -219,11 +219,12 @@ with that beat.
      - Asserted with
    * - ``arm[0]``
      - A subframe beat when the subframe is numbered, LTE_ENABLE is set,
-       the subframe's bit of LTE_SUBFRAMES is set, and EVEN_FRAMES is clear
-       or the frame number is even
+       the subframe's bit of LTE_SUBFRAMES is set, EVEN_FRAMES is clear
+       or the frame number is even, and the LTE job is not in capture
    * - ``arm[1]``
-     - A slot beat when the slot is numbered, NR_ENABLE is set and the
-       bit of NR_SLOTS for the slot's subframe number is set
+     - A slot beat when the slot is numbered, NR_ENABLE is set, the
+       bit of NR_SLOTS for the slot's subframe number is set, and the NR
+       job is not in capture
    * - ``align[0]``
      - Beat LTE_START of an armed subframe
    * - ``align[1]``
@@ -233,8 +234,15 @@ with that beat.
 At arm the scheduler copies the technology's start, period, repetitions,
 root list, window, threshold and the subframe number. The occasions of that
 subframe or slot are timed from this copy, so a commit after arm changes
-none of them. If the next subframe or slot beat comes before an occasion's
-first beat, that occasion is dropped and nothing counts it.
+none of them. If the technology's next arm comes before an occasion's first
+beat, that occasion is dropped and nothing counts it.
+
+An arm that meets its technology's job in capture is refused. The
+scheduler then drives no ``arm`` and takes no copy, and the timing of the
+running slot's occasions goes on. The refused occasions count as overruns
+in that cycle: one for LTE, and NR_REPEAT.OCCASIONS from ``cfg`` for NR.
+Release 1.1 took such an arm, which restarted the front end under the
+running capture.
 
 At ``align`` the scheduler asserts ``capture_start`` if the technology's
 memory is free, counts the occasion in LTE_OCCASIONS or NR_OCCASIONS, and
@@ -254,7 +262,8 @@ memory is held is an overrun.
    * - Count
      - Rule
    * - LTE_OVERRUNS, NR_OVERRUNS
-     - Plus one for each overrun, 16 bits, wrapping
+     - Plus one for each overrun, and plus the refused occasions at a
+       refused arm, 16 bits, wrapping
    * - Header OVERRUNS
      - Overruns of the header's technology since the previous root of that
        technology was handed to the detector, saturating at 15. A root's

@@ -197,8 +197,54 @@ the engine has read it for the last time. An occasion that would start while
 its memory is held is not captured. It counts as an overrun in
 ``LTE_OVERRUNS`` or ``NR_OVERRUNS`` and in the overrun field of that
 technology's next report header. With the engine otherwise idle, an NR
-occasion is captured if it starts at least 700 beats after the last sample
-beat of the NR occasion before it.
+occasion of a slot whose arm was taken is captured if it starts at least 700
+beats after the last sample beat of the NR occasion before it.
+
+The capture of an occasion that is captured runs from its first sample beat
+until the front end has delivered its last sample. An occasion that counts
+as an overrun has no capture. An arm of a technology whose capture still
+runs at that subframe's or slot's beat 0 is refused:
+
+* The running occasion completes on its own samples and is reported as if
+  the refused subframe or slot were not armed. Its oscillator, filters,
+  output grid and configuration copy go on unchanged, and so does the timing
+  of the later occasions of its own slot. Only the overrun field of its
+  first header differs, because it counts the refused occasions.
+* The refused subframe's LTE occasion, or each of the ``NR_REPEAT.OCCASIONS``
+  occasions of the refused slot, counts as an overrun at that beat 0, in
+  ``LTE_OVERRUNS`` or ``NR_OVERRUNS`` and in the overrun field of that
+  technology's next report header. ``NR_REPEAT.OCCASIONS`` is read from the
+  configuration committed by that beat 0.
+* An arm of the other technology is taken as usual.
+
+The last sample of an occasion needs the input beat that completes the
+interpolator's last input sample for it (Front end, Output grid), and the
+capture ends within the look-ahead after that beat (Front end, Delay and
+look-ahead). An arm whose beat 0 comes before that beat is therefore
+refused. With beats on their 36-cycle grid, an arm whose beat 0 comes after
+it is taken. At a ratio of 1.0 this gives exact thresholds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Technology
+     - The next armed subframe's or slot's arm is refused when
+   * - LTE
+     - ``LTE_START`` is 6,120 or more
+   * - NR
+     - The captured occasion starts at beat 30,712 - 2,048 R or later
+
+For another ratio the model's ``timeline()`` gives the outcome. Beats up to
+48 cycles off the grid, as the sample interface allows, can change it in
+one place only: an NR arm whose beat 0 comes 7 beats after that input beat,
+the nearest that the grid allows, may then be refused. Either outcome is as
+described above.
+
+An occasion that has not started by the next arm of its technology that is
+taken is dropped. It is neither captured nor counted as an overrun. Keep
+``LTE_START`` and ``NR_START`` + (``NR_REPEAT.OCCASIONS`` - 1) x
+``NR_PERIOD`` below 30,720, so that every occasion starts within its
+subframe or slot.
 
 Processing and latency
 ----------------------

@@ -221,8 +221,53 @@ def _marks(beat_cycles, strobes):
     return marks
 
 
-def _occasions(scenario):
-    """Every occasion that the scheduler aligns, with its copy of the configuration."""
+def _capture_end(occasion, beat_cycles):
+    """Cycles of the fe_valid of an occasion's last sample, idle and behind the other technology."""
+    tech = occasion["tech"]
+    config = occasion["config"]
+    repetitions = config["repetitions"] if config["repetitions"] else 16
+    count = POINTS[LTE] if tech == LTE else POINTS[NR] * repetitions
+    span = LTE_SEQUENCE_BEATS if tech == LTE else NR_REPETITION_BEATS * repetitions
+    last = occasion["align_beat"] + span - 1
+    if last >= len(beat_cycles):
+        return None
+    align = occasion["align_beat"] - occasion["arm_beat"]
+    end = int(beat_cycles[last]) + frontend.lookahead_cycles(tech, align, config["ratio"], count)
+    return end, end + frontend.INTERPOLATION_CYCLES
+
+
+def _refusal(running, cycle, beat_cycles, margin):
+    """Whether an arm at a beat 0 taken in cycle finds its technology's capture running.
+
+    running is the technology's last aligned occasion. The result is
+    (refused, edge). An occasion that was not captured has no capture to
+    run. Within margin cycles of the capture end, or with the other
+    technology's interpolation in between, the outcome is taken from the
+    idle look-ahead and marked edge.
+    """
+    if running is None:
+        return False, False
+    ends = _capture_end(running, beat_cycles)
+    if ends is None:
+        inside = True
+        edge = False
+    else:
+        fast, slow = ends
+        inside = cycle <= fast
+        edge = fast - margin < cycle <= slow + margin
+    if not inside and not edge:
+        return False, False
+    return inside and bool(running["captured"]), edge or bool(running["edge"])
+
+
+def _occasions(scenario, capture, margin):
+    """Every occasion that the scheduler aligns, with its copy of the configuration.
+
+    capture(occasion) decides at each align, in time order, whether the
+    occasion is captured. An arm whose technology's capture still runs at
+    its beat 0 is refused, and each occasion that it would have held is
+    listed as refused at that beat 0.
+    """
     beat_cycles = np.asarray(sorted(scenario["beat_cycles"]), dtype=np.int64)
     sub_marks = _marks(beat_cycles, scenario.get("subframe_strobes", []))
     slot_marks = _marks(beat_cycles, scenario.get("slot_strobes", []))
@@ -236,6 +281,25 @@ def _occasions(scenario):
     applied = 0
     found = []
     armed = {LTE: None, NR: None}
+    running = {LTE: None, NR: None}
+
+    def arm(tech, index, cycle, decision, number, config, near_commit):
+        refused, edge = _refusal(running[tech], int(cycle), beat_cycles, margin)
+        if edge and running[tech] is not None:
+            running[tech]["edge"] = True
+        if not refused:
+            armed[tech] = {"beat": index, "number": number, "config": dict(config), "edge": near_commit or edge}
+            return
+        if tech == LTE:
+            count = 1
+        else:
+            count = config["occasions"]
+        for k in range(count):
+            found.append({
+                "tech": tech, "frame": number[0], "subframe": number[1], "occasion": k,
+                "arm_beat": index, "align_beat": index, "align_cycle": decision, "config": dict(config),
+                "edge": near_commit or edge, "refused": True, "captured": False, "headers": None,
+            })
 
     for index, cycle in enumerate(beat_cycles):
         decision = int(cycle) + INGRESS_CYCLES
@@ -255,13 +319,13 @@ def _occasions(scenario):
             lte = settings[LTE] if settings else DEFAULTS
             if (opened_valid and lte["enable"] and number[1] <= 9 and (lte["subframes"] >> number[1]) & 1
                     and not (lte["even_frames"] and number[0] & 1)):
-                armed[LTE] = {"beat": index, "number": number, "config": dict(lte), "edge": near_commit}
+                arm(LTE, index, cycle, decision, number, lte, near_commit)
         if index in slot_marks:
             number = upcoming if index in sub_marks else current
             valid = opened_valid if index in sub_marks else timing_valid
             nr = settings[NR] if settings else DEFAULTS
             if valid and nr["enable"] and number[1] <= 9 and (nr["subframes"] >> number[1]) & 1:
-                armed[NR] = {"beat": index, "number": number, "config": dict(nr), "edge": near_commit}
+                arm(NR, index, cycle, decision, number, nr, near_commit)
         if index in sub_marks:
             current = upcoming
             frame, subframe = upcoming
@@ -271,11 +335,11 @@ def _occasions(scenario):
 
         # Aligns of the armed subframe and slot
         for tech in (LTE, NR):
-            arm = armed[tech]
-            if arm is None:
+            armed_now = armed[tech]
+            if armed_now is None:
                 continue
-            offset = index - arm["beat"]
-            config = arm["config"]
+            offset = index - armed_now["beat"]
+            config = armed_now["config"]
             if tech == LTE:
                 occasion = 0 if offset == config["start"] else None
             else:
@@ -288,11 +352,18 @@ def _occasions(scenario):
                     if offset >= config["start"] and rest == 0 and k < config["occasions"]:
                         occasion = k
             if occasion is not None:
-                found.append({
-                    "tech": tech, "frame": arm["number"][0], "subframe": arm["number"][1],
-                    "occasion": occasion, "arm_beat": arm["beat"], "align_beat": index,
-                    "align_cycle": decision, "config": config, "edge": arm["edge"],
-                })
+                aligned = {
+                    "tech": tech, "frame": armed_now["number"][0], "subframe": armed_now["number"][1],
+                    "occasion": occasion, "arm_beat": armed_now["beat"], "align_beat": index,
+                    "align_cycle": decision, "config": config, "edge": armed_now["edge"],
+                    "refused": False, "captured": None, "headers": None,
+                }
+                found.append(aligned)
+                capture(aligned, beat_cycles)
+
+                # Only a captured occasion holds the capture that refuses an arm
+                if aligned["captured"] or aligned["edge"]:
+                    running[tech] = aligned
     return found, beat_cycles
 
 
@@ -394,6 +465,13 @@ def timeline(scenario, decim_multipliers=6, margin=64):
     lists the header fields of each root's packet, as lte_job() and nr_job()
     take them.
 
+    An arm whose technology's capture still runs at its beat 0 is refused,
+    and the running occasion goes on as if the arm had not come. Each
+    occasion that the refused subframe or slot would have held is listed
+    with refused True and captured False, and its align_beat and
+    align_cycle are those of the beat 0, where it counts as an overrun.
+    Every other occasion has refused False.
+
     Where a capture depends on when the engine releases the memory, the
     model runs the engine twice: once with every root prepared at once and
     the front end at its shortest delay, and once with the longest root
@@ -404,13 +482,9 @@ def timeline(scenario, decim_multipliers=6, margin=64):
     falls within a commit's arrival window or between the two runs. Tests
     should keep away from every edge.
     """
-    occasions, beat_cycles = _occasions(scenario)
     jobs = []
-    for occasion in occasions:
-        occasion["captured"] = None
-        occasion["headers"] = None
 
-    for occasion in occasions:
+    def capture(occasion, beat_cycles):
         tech = occasion["tech"]
         own = [job for job in jobs if job["tech"] == tech]
         if not own:
@@ -438,6 +512,8 @@ def timeline(scenario, decim_multipliers=6, margin=64):
                 "ready_bounds": {False: fast if fast is not None else 10 ** 12, True: slow if slow is not None else 10 ** 12},
                 "occasion": occasion,
             })
+
+    occasions, beat_cycles = _occasions(scenario, capture, margin)
 
     # Header of each root, with the overruns counted up to its hand-over
     runs = {}
@@ -474,7 +550,7 @@ def timeline(scenario, decim_multipliers=6, margin=64):
 
 
 def main():
-    """Print the timeline of a small scenario, as a smoke test of the model."""
+    """Print the timelines of two small scenarios, as a smoke test of the model."""
     beats = [100 + 36 * n for n in range(30720 + 4000)]
     writes = [
         (10, 0x00C, 5 | (0 << 10)), (12, 0x200, 1), (14, 0x20C, 0x3FF), (16, 0x210, 100),
@@ -482,11 +558,25 @@ def main():
         (30, 0x004, 3),
     ]
     scenario = {"writes": writes, "subframe_strobes": [90], "slot_strobes": [90], "beat_cycles": beats}
-    print("timeline: %d beats, %d writes" % (len(beats), len(writes)))
+    show(scenario, len(writes))
+
+    # Run slot 0's occasion of 12 repetitions into slot 1, whose arm is refused
+    beats = [100 + 36 * n for n in range(2 * 30720 + 1000)]
+    writes = [
+        (10, 0x00C, 5 | (0 << 10)), (12, 0x200, 1), (14, 0x20C, 0x003), (16, 0x210, 10000),
+        (18, 0x214, 12 | (1 << 16)), (22, 0x21C, 1), (24, 0x240, 7), (30, 0x004, 3),
+    ]
+    strobes = [beats[100], beats[100 + 30720]]
+    scenario = {"writes": writes, "subframe_strobes": strobes, "slot_strobes": strobes, "beat_cycles": beats}
+    show(scenario, len(writes))
+
+
+def show(scenario, writes):
+    print("timeline: %d beats, %d writes" % (len(scenario["beat_cycles"]), writes))
     for occasion in timeline(scenario):
-        print("tech %d frame %d.%d occasion %d beat %d captured %s edge %s headers %s" % (
+        print("tech %d frame %d.%d occasion %d beat %d captured %s refused %s edge %s headers %s" % (
             occasion["tech"], occasion["frame"], occasion["subframe"], occasion["occasion"],
-            occasion["align_beat"], occasion["captured"], occasion["edge"],
+            occasion["align_beat"], occasion["captured"], occasion["refused"], occasion["edge"],
             [(h["root_index"], h["overruns"]) for h in occasion["headers"] or []]))
 
 

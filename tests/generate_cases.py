@@ -105,6 +105,7 @@ class Case:
         self.counts = None
         self.extra_beats = 0
         self.ue_seed = seed * 1000
+        self.commits = []
 
     # Timeline
 
@@ -121,15 +122,16 @@ class Case:
         total = subframe + index
         return (frame + total // 10) % 1024, total % 10
 
-    def prologue(self, config, frame, reset_values=True):
+    def prologue(self, config, frame, reset_values=True, readback=True):
         """Reset values, configuration and the first strobe after it."""
         if reset_values:
             self.script.check_reset_values()
-        self.script.configure(config, frame=frame)
+        self.script.configure(config, frame=frame, readback=readback)
         self.frame = frame
         if self.first_strobe is None:
             self.first_strobe = (self.script.beat + 40 + 99) // 100 * 100
         self.script.deadline(self.first_strobe - 20)
+        self.commits.append((self.first_strobe - 20, config, frame))
 
     def commit(self, config, at_beat, frame=None, before=None):
         """Commit a configuration, starting at a beat and done before another."""
@@ -137,6 +139,7 @@ class Case:
         self.script.configure(config, frame=frame)
         if before is not None:
             self.script.deadline(before)
+        self.commits.append((self.script.beat if before is None else before, config, frame))
 
     # Occasions
 
@@ -207,6 +210,62 @@ class Case:
             self.script.read("LTE_OVERRUNS", lte_overruns)
             self.script.read("NR_OVERRUNS", nr_overruns)
         self.script.end()
+        if counts is not None and prach_model is not None:
+            self.check_timeline(counts)
+
+    # Model timeline
+
+    def check_timeline(self, counts):
+        """Hold the occasions, header overruns and counters of the case to the model's timeline.
+
+        The bench takes a beat every 36 cycles, and each commit is taken to
+        arrive at its deadline beat. Every occasion must keep away from the
+        model's edges.
+        """
+        beat_cycles = [100 + 36 * n for n in range(self.stream_beats())]
+        subframes = range(self.first_strobe, len(beat_cycles), sig.SUBFRAME_BEATS)
+        slots = range(self.first_strobe + self.slot_offset, len(beat_cycles), sig.SUBFRAME_BEATS)
+        writes = []
+        for beat, config, frame in self.commits:
+            cycle = beat_cycles[beat] - 40
+            for address, value in cs.register_values(config, frame):
+                writes.append((cycle - 20, address, value))
+            writes.append((cycle, cs.ADDRESS["CONTROL"], 3 if frame is not None else 1))
+        scenario = {"writes": writes, "beat_cycles": beat_cycles,
+                    "subframe_strobes": [beat_cycles[b] for b in subframes],
+                    "slot_strobes": [beat_cycles[b] for b in slots]}
+        timeline = prach_model.timeline(scenario)
+
+        # Compare every captured occasion and its headers
+        declared = {(o["tech"], o["frame"], o["subframe"], o["k"]): o for o in self.occasions}
+        for entry in timeline:
+            key = (entry["tech"], entry["frame"], entry["subframe"], entry["occasion"])
+            name = "%s %d.%d occasion %d" % ("NR" if entry["tech"] else "LTE", key[1], key[2], key[3])
+            if entry["edge"]:
+                raise ValueError("%s: %s is at an edge of the model's timeline" % (self.name, name))
+            if not entry["captured"]:
+                continue
+            if key not in declared:
+                raise ValueError("%s: the model captures %s, which the case does not expect" % (self.name, name))
+            occasion = declared.pop(key)
+            if occasion["overrun_beat"] is None:
+                wanted = [occasion["overruns"]] + [0] * (len(occasion["config"]["roots"]) - 1)
+                got = [header["overruns"] for header in entry["headers"] or []]
+                if got != wanted:
+                    raise ValueError("%s: %s headers count overruns %s, the case expects %s"
+                                     % (self.name, name, got, wanted))
+        if declared:
+            raise ValueError("%s: the model does not capture %s" % (self.name, sorted(declared)))
+
+        # Compare the counters
+        captured = [sum(1 for e in timeline if e["tech"] == tech and e["captured"]) for tech in (LTE, NR)]
+        missed = [sum(1 for e in timeline if e["tech"] == tech and not e["captured"]) for tech in (LTE, NR)]
+        refused = sum(1 for e in timeline if e["refused"])
+        model_counts = (captured[LTE], captured[NR], counts[2], missed[LTE], missed[NR])
+        if tuple(counts) != model_counts:
+            raise ValueError("%s: counters %s, the model gives %s" % (self.name, tuple(counts), model_counts))
+        print("%s: model timeline agrees, %d captured, %d overruns, %d of them refused at a beat 0"
+              % (self.name, sum(captured), sum(missed), refused))
 
     # Output
 
@@ -626,8 +685,55 @@ def case_registers():
     return case
 
 
+def case_refused_nr():
+    """An NR occasion that runs into the next armed slot, whose arm is refused."""
+    case = Case("refused_nr", 9)
+    lte = off(lte_config())
+    nr = nr_config(slots=0x003, repetitions=12, start=10000, cp=sig.NR_CP["B4"], roots=[37, 90],
+                   threshold=fp16(16.0))
+    case.prologue({"lte": lte, "nr": nr}, (300, 0), reset_values=False, readback=False)
+    case.occasion(NR, 0, nr, overruns=3)
+    case.nr_user(0, nr, 0, 37, 26, 16, 0.3)
+    case.nr_user(0, nr, 0, 90, 0, 40, 0.2)
+
+    # Commit three occasions for slot 1 during the capture. The running
+    # occasion keeps its own copy, and the refused slot counts all three.
+    refused = nr_config(slots=0x002, repetitions=1, occasions=3, start=300, period=2048, roots=[5],
+                        threshold=fp16(2.0))
+    case.commit({"lte": lte, "nr": refused}, case.slot(0) + 12000, before=case.slot(1) - 100)
+
+    # Read the counter during the capture, before any header is formed
+    case.script.wait_beat(case.slot(1) + 60)
+    case.script.read("NR_OVERRUNS", 3)
+    case.finish((0, 1, 2, 0, 3))
+    return case
+
+
+def case_refused_lte():
+    """An LTE occasion that runs into the next armed subframe, whose arm is refused."""
+    case = Case("refused_lte", 10)
+
+    # The occasion ends 24 beats into subframe 1. Slot 1 arms NR at the
+    # same beat 0 as the refused subframe.
+    lte = lte_config(subframes=0x003, start=sig.SUBFRAME_BEATS - sig.LTE_PERIOD + 24, roots=[129, 838])
+    nr = nr_config(slots=0x002, repetitions=1, start=0, roots=[37, 2])
+    case.prologue({"lte": lte, "nr": nr}, (301, 0), reset_values=False, readback=False)
+    case.occasion(LTE, 0, lte, overruns=1)
+    case.occasion(NR, 1, nr)
+    user_delay = lte["start"] - sig.LTE_CP
+    case.lte_user(0, 129, 78, user_delay + 120, 0.25)
+    case.lte_user(0, 838, 0, user_delay + 400, 0.3)
+    case.nr_user(1, nr, 0, 37, 26, 40, 0.3)
+
+    # Read the counter before the job's first header is formed
+    case.script.wait_beat(case.strobe(1) + 40)
+    case.script.read("LTE_OVERRUNS", 1)
+    case.finish((1, 1, 4, 1, 0))
+    return case
+
+
 CASES = [case_workload, case_preempt, case_fullscale, case_overrun, case_spacing,
-         case_backpressure, case_resets, case_registers]
+         case_backpressure, case_resets, case_registers, case_refused_nr, case_refused_lte]
 
 
 def main(names):
