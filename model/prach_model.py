@@ -368,21 +368,14 @@ def _occasions(scenario, capture, margin):
 
 
 def _ready_cycle(occasion, beat_cycles, slow, decim_multipliers):
-    tech = occasion["tech"]
-    config = occasion["config"]
-    repetitions = config["repetitions"] if config["repetitions"] else 16
-    count = POINTS[LTE] if tech == LTE else POINTS[NR] * repetitions
-    span = LTE_SEQUENCE_BEATS if tech == LTE else NR_REPETITION_BEATS * repetitions
-    last = occasion["align_beat"] + span - 1
-    if last >= len(beat_cycles):
+    ends = _capture_end(occasion, beat_cycles)
+    if ends is None:
         return None
-    align = occasion["align_beat"] - occasion["arm_beat"]
-    lookahead = frontend.lookahead_cycles(tech, align, config["ratio"], count)
     if slow:
-        lookahead += frontend.INTERPOLATION_CYCLES + CAPTURE_CYCLES[1]
+        end = ends[1] + CAPTURE_CYCLES[1]
     else:
-        lookahead += CAPTURE_CYCLES[0]
-    return int(beat_cycles[last]) + INGRESS_CYCLES + lookahead + 1
+        end = ends[0] + CAPTURE_CYCLES[0]
+    return end + INGRESS_CYCLES + 1
 
 
 def _engine(jobs, slow):
