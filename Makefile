@@ -23,11 +23,15 @@ all: place
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage
 # runs again only when the content of its inputs has changed.
-$(BUILD)/stamps/%.sum: FORCE
+define write_stamp
 	@mkdir -p $(@D)
 	@echo "$(STAMP_EXTRA_$*)" > $@.new
 	@sha256sum $(STAMP_INPUTS_$*) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+endef
+
+$(BUILD)/stamps/%.sum: FORCE
+	$(write_stamp)
 
 FORCE:
 
@@ -310,6 +314,7 @@ signoff:
 	$(MAKE) own-checks FINAL_DEF=$(BUILD)/results/final/prach.def FINAL_GDS=$(BUILD)/results/final/prach.gds || status=1; \
 	exit $$status
 
-# The testbench and sign-off targets follow here.
+# The testbench and sign-off targets follow here, then the ECO of release 1.2.
 include tests/tests.mk
 -include checks/checks.mk
+include eco/eco.mk

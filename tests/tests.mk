@@ -26,8 +26,8 @@ unit:
 	bash tests/unit/control/run.sh
 
 # Everything that continuous integration runs, in two chains side by side:
-# the function checks and unit tests, and the layout through placement with
-# its checks
+# the function checks and unit tests with the ECO's bench, and the layout
+# through placement with its checks
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	@echo "ci: every step passed"
@@ -35,6 +35,8 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory eco-unit
+	$(MAKE) --no-print-directory eco-bench
 
 ci-layout:
 	$(MAKE) --no-print-directory check-withdrawn-demo
