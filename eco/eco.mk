@@ -17,7 +17,7 @@ ECO_LOGS := $(ECO_BUILD)/orfs/logs/asap7/prach/base
 ECO_FINAL := $(ECO_BUILD)/results/final
 ECO_ROUTING = $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds eco-paths eco-signoff eco-handoff eco-bench eco-unit clean-eco
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-paths eco-signoff eco-handoff eco-bench eco-bench-demo eco-unit clean-eco
 
 $(ECO_BUILD)/stamps/%.sum: FORCE
 	$(write_stamp)
@@ -85,6 +85,22 @@ $(ECO_FINAL)/paths_eco_%.rpt: $(ECO_FINAL)/prach.def eco/report_paths.tcl flow/r
 # The ECO configuration's bench on the patched copies, as CI runs it
 eco-bench: eco-sources
 	signoff run signoff/prach-eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/eco-bench
+
+# Show the ECO's two new bench runs failing on release 1.1's RTL, through a
+# scratch configuration that names the release's RTL and bench
+ECO_NEW_RUNS := refused_nr refused_lte
+eco-bench-demo:
+	mkdir -p $(ECO_BUILD)/demo
+	python3 -c 'import json; design = json.load(open("eco/design.json")); release = json.load(open("design.json")); \
+	  design["files"] = release["files"]; design["bench"]["files"] = release["bench"]["files"]; \
+	  design["bench"]["plusargs"] = ["+test=" + name for name in "$(ECO_NEW_RUNS)".split()]; \
+	  json.dump(design, open("$(ECO_BUILD)/demo/release.json", "w"), indent=2)'
+	printf 'include = ["signoff/prach.limits.toml", "signoff/prach.common.toml"]\nname = "prach-release-rtl"\ndesign = "%s"\n' \
+	  $(ECO_BUILD)/demo/release.json > $(ECO_BUILD)/demo/release.toml
+	if signoff run $(ECO_BUILD)/demo/release.toml --only bench -j 2 --out $(ECO_BUILD)/demo/bench > $(ECO_BUILD)/demo/bench.log 2>&1; then \
+	  cat $(ECO_BUILD)/demo/bench.log; echo "eco-bench-demo: FAIL the new runs passed on release 1.1"; exit 1; fi
+	for name in $(ECO_NEW_RUNS); do grep "fail run/test=$$name:" $(ECO_BUILD)/demo/bench.log; done
+	echo "eco-bench-demo: PASS both new runs failed on release 1.1's RTL"
 
 # Scheduler unit test of the ECO, its patched bench on the patched scheduler
 eco-unit: eco-sources
