@@ -166,3 +166,77 @@ README with their state.
      - After each clk reset the block sends an abort beat with TLAST first,
        and the receiver discards the packet that it ends
      - Bench run ``resets``; detector unit test
+
+Release 1.2
+-----------
+
+The refused-arm rule and the ECO of release 1.2 (:doc:`integration`,
+Releases) were reviewed in the same way, from the requirements, the plan
+and the interface specification, with concrete cases worked through the
+rule, the model and the scheduler. The cases below were found, and each was
+fixed before the ECO's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - NR, 1 repetition, 2 occasions 2,048 beats apart from ``NR_START``
+       28,664, slots 0 and 1: occasion 1 overruns inside occasion 0's
+       capture, and slot 1's beat 0 comes before that capture ends. The
+       scheduler refuses slot 1 (``NR_OVERRUNS`` 3), but the model took the
+       arm, because it judged the refusal from the last occasion aligned
+     - Serious
+     - Only a captured occasion's capture refuses an arm, in the model and
+       in the specification
+     - Scheduler unit test (refused cases); no bench run, listed in
+       :doc:`verification`
+   * - E2
+     - NR start 28,656, 1 repetition: slot 1's beat 0 comes 7 beats after
+       the last input beat that the occasion needs. On the beat grid the
+       arm is taken, but with beats 48 cycles off the grid it can be
+       refused, outside the 15-beat margin that the first draft gave
+     - Serious
+     - The specification states the exact thresholds at a ratio of 1.0
+       and that this one case may go either way under jitter, each outcome
+       defined
+     - No run, listed in :doc:`verification`
+   * - E3
+     - ``LTE_START`` 40,000 with every subframe armed: the occasion has not
+       started when the next subframe's arm is taken, and it is dropped
+       with no count, in both releases
+     - Serious
+     - The specification states the drop and asks for every occasion to
+       start within its subframe or slot
+     - Known limit in :doc:`integration`
+   * - E4
+     - The 700-beat spacing promise fails for an occasion of a refused slot
+     - Minor
+     - The promise holds for slots whose arm was taken
+     - Bench run ``spacing``
+   * - E5
+     - "Reported as if not armed" does not hold for the OVERRUNS field of
+       the running occasion's first header, which counts the refused ones
+     - Minor
+     - The specification says so
+     - Bench runs ``refused_nr`` and ``refused_lte``
+   * - E6
+     - ``LTE_RATIO`` 0x4010_0000 with ``LTE_START`` 6,099 is refused, and
+       a ratio of 0.5 with 6,200 is taken, against the first draft's
+       triggers, which ignored the ratio
+     - Minor
+     - The rule is stated from the last input beat that the occasion needs,
+       with the model giving the outcome at other ratios
+     - Bench runs at a ratio of 1.0 only, listed in :doc:`verification`
+   * - E7
+     - The scheduler description did not mention the refused arm, and called
+       a beat that drops a pending occasion a subframe or slot beat
+     - Minor
+     - :doc:`control` describes the refusal and the count, and drops a
+       pending occasion at the next taken arm
+     - Scheduler unit test (refused cases)

@@ -244,8 +244,59 @@ output delay at every port. In the functional mode both ``scan_en`` and
 layout that the README names; ``make own-checks`` traces and shifts every
 chain of the final netlist.
 
+Releases
+--------
+
+Two releases of the block exist, and both build from this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Release
+     - Layout
+     - Build and sign-off
+   * - 1.1
+     - The frozen RTL, placed and routed by the flow
+     - ``make gds`` builds it into ``build/flow``, ``make signoff``
+       signs it off with ``signoff/prach.toml``
+   * - 1.2
+     - Release 1.1's routed layout with the refused-arm ECO: 172 gates added
+       in the scheduler's area by ``eco/refused_arm.tcl``, no register
+       added and no cell of release 1.1 moved, resized or removed
+     - ``make eco-gds`` builds it into ``build/eco`` from the release's
+       routed database, ``make eco-signoff`` rebuilds both from a clean
+       build and signs the ECO off with ``signoff/prach-eco.toml``
+
+Release 1.2 changes one behaviour. In release 1.1, an arm of a technology
+that came while that technology's capture still ran (an occasion running
+past the end of its subframe or slot into an armed one) restarted the front
+end under the running capture. That occasion's capture then took the next
+occasion's samples, its reports came from two occasions, and the next
+occasion counted as an overrun. Release 1.2 refuses the arm, as
+:doc:`interface` (Occasions) states: the running occasion is reported on its
+own samples, and the refused occasions count as overruns. Nothing else
+changes at the ports. The pins, the abstract, the scan chains and their
+lengths, the clock tree and the latency bounds are those of release 1.1, and
+``make eco-handoff`` writes release 1.2's views into ``build/handoff-eco``.
+
 Known limits
 ------------
+
+* Release 1.1 only: an occasion whose capture still runs at the next armed
+  subframe's or slot's beat 0 of its technology is reported from two
+  occasions' samples, as described above. At a ratio of 1.0 this happens
+  with ``LTE_START`` 6,120 or more and an LTE occasion in the next
+  subframe, or with an NR occasion that starts at beat 30,712 - 2,048 R or
+  later and an NR occasion in the next slot. Release 1.2 does not have this
+  limit.
+* Both releases: an occasion that has not started by the next arm of its
+  technology that is taken is dropped without a count, so keep every
+  occasion's start within its subframe or slot.
+* Release 1.2: an NR arm whose beat 0 comes 7 beats after the last input
+  beat that the running occasion needs is taken with beats on their grid,
+  but can be refused when beats arrive far off it. Either outcome is
+  defined.
 
 * With the engine otherwise idle, an NR occasion is captured only if it
   starts at least 700 beats after the last sample beat of the NR occasion

@@ -53,6 +53,16 @@ Sign-off runs these entries, all from the repository root:
      - Random
    * - ``+test=registers +verilator+rand+reset+2 +verilator+seed+8``
      - Random
+   * - ``+test=refused_nr`` (release 1.2)
+     - Zero
+   * - ``+test=refused_lte`` (release 1.2)
+     - Zero
+
+The last two runs test the refused arm of release 1.2. The ECO's design
+file ``eco/design.json`` lists them, with the patched scheduler, and the
+release's ``design.json`` does not. ``make eco-bench`` runs the ECO's
+bench, and ``make eco-bench-demo`` runs the two on release 1.1's RTL, where
+both must fail.
 
 The cases are generated, and you regenerate them after a change to the
 model or to a case with::
@@ -262,6 +272,25 @@ Runs
        number is loaded
      -
      - Register port
+   * - ``refused_nr``
+     - An NR occasion of 12 repetitions (format B4) from ``NR_START``
+       10,000 runs 3,856 beats into slot 1, which is armed. Slot 1's arm is
+       refused. A commit during the capture gives slot 1 three occasions
+       and new roots, so the running occasion must keep its own copy and
+       the refused slot must count three. ``NR_OVERRUNS`` reads 3 60 beats
+       after slot 1's strobe, before any header is formed, and the first
+       header of the running occasion has OVERRUNS 3. Its packets are
+       checked against the model
+     - ECO
+     - Refused arm (NR)
+   * - ``refused_lte``
+     - An LTE occasion from ``LTE_START`` 6,168 runs 24 beats into
+       subframe 1, which is armed, so subframe 1's arm is refused and
+       ``LTE_OVERRUNS`` reads 1 40 beats after its strobe. NR's slot 1 arms
+       at the same beat and must report normally. The LTE headers count
+       the refused occasion in root 0
+     - ECO
+     - Refused arm (LTE), the other technology's arm
 
 Figures
 -------
@@ -398,17 +427,31 @@ Known gaps
   the status snapshot crossing only by chance.
 * Both resets together are applied at one phase only, besides the start of
   every run.
-* Occasions of one slot that overlap (``NR_PERIOD`` below R x 2,048 beats),
-  and an occasion that is still running at the next slot's beat 0, are not
-  tested. A probe of the second on the RTL, in a scratch copy of the bench
-  (NR, 12 repetitions, ``NR_START`` 10,000, slots 0 and 1 armed), sent
-  the first occasion's first packet 141 beats after the second occasion's
-  last sample, with one overrun in its header, so its capture took the
-  second occasion's samples and the second was counted as an overrun. The interface specification does not say whether an occasion
-  that starts while the overrun occasion before it is still being received
-  is captured, so a run cannot know which packets to expect. Only there
-  can a capture start while the resampler is near the start of another
-  occasion's grid.
+* Occasions of one slot that overlap (``NR_PERIOD`` below R x 2,048 beats)
+  are not tested. The interface specification does not say whether an
+  occasion that starts while the overrun occasion before it is still being
+  received is captured, so a run cannot know which packets to expect.
+* Release 1.1 took an arm that came while its technology's capture still
+  ran, so the running occasion's capture took the next occasion's samples.
+  ``make eco-bench-demo`` shows ``refused_nr`` and ``refused_lte`` failing
+  there. Release 1.2 refuses such an arm, and these two runs pass.
+* The refused arm's thresholds are not tested at their edges. The runs
+  refuse with ``LTE_START`` 48 beats and an NR start 3,864 beats past the
+  threshold, at a ratio of 1.0, with beats on their grid. The one case that
+  beat jitter can change (an NR beat 0 seven beats after the last input
+  beat that the occasion needs) has no run.
+* An arm refused while a later occasion of the running slot has just
+  counted as an overrun (NR, 1 repetition, 2 occasions 2,048 beats apart
+  from ``NR_START`` 28,664, slots 0 and 1) has no bench run. The model
+  first took that arm, against the RTL, and was corrected, so that only a
+  captured occasion's capture refuses an arm. The scheduler unit test's
+  refused cases cover the scheduler's side.
+* A refused slot whose ``NR_REPEAT.OCCASIONS`` is 0 or 7, outside the
+  specified range, is not tested.
+* The bench's runs take 51 to 64 s in all on this machine, against the 40 s
+  that the design file gives: 43 to 50 s for the release's eight runs, and
+  5 to 8 s for each refused run, which must reach the next subframe's beat
+  0, about 31,000 beats.
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.
