@@ -19,6 +19,12 @@ ECO_ROUTING = $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2
 
 .PHONY: eco-sources eco-synth eco-layout eco-gds eco-paths eco-signoff eco-handoff eco-bench eco-bench-demo eco-unit clean-eco
 
+# The rules below stand only where the release has a build folder of its
+# own. Synthesis of the patched RTL reads this file again with the ECO's
+# folder as BUILD, where the release's rules build the same files, and a
+# second rule for them would call that synthesis again.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+
 $(ECO_BUILD)/stamps/%.sum: FORCE
 	$(write_stamp)
 
@@ -81,6 +87,8 @@ $(ECO_FINAL)/paths_release_%.rpt: $(BUILD)/results/final/prach.def eco/report_pa
 
 $(ECO_FINAL)/paths_eco_%.rpt: $(ECO_FINAL)/prach.def eco/report_paths.tcl flow/read_layout.tcl
 	$(call report_paths,$<,$(ECO_RESULTS)/6_final.spef,$*)
+
+endif
 
 # The ECO configuration's bench on the patched copies, as CI runs it
 eco-bench: eco-sources
