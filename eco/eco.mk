@@ -17,7 +17,7 @@ ECO_LOGS := $(ECO_BUILD)/orfs/logs/asap7/prach/base
 ECO_FINAL := $(ECO_BUILD)/results/final
 ECO_ROUTING = $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds eco-paths eco-signoff eco-handoff eco-bench eco-bench-demo eco-unit clean-eco
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-paths eco-signoff eco-handoff eco-bench eco-bench-demo eco-unit eco-image clean-eco
 
 # The rules below stand only where the release has a build folder of its
 # own. Synthesis of the patched RTL reads this file again with the ECO's
@@ -89,6 +89,18 @@ $(ECO_FINAL)/paths_eco_%.rpt: $(ECO_FINAL)/prach.def eco/report_paths.tcl flow/r
 	$(call report_paths,$<,$(ECO_RESULTS)/6_final.spef,$*)
 
 endif
+
+# Picture of the scheduler's area with the new cells outlined
+ECO_IMAGE := doc/images/eco_cells.png
+ECO_IMAGE_AREA := 165 38 208 96
+eco-image: $(ECO_IMAGE)
+$(ECO_IMAGE): $(ECO_FINAL)/prach.def flow/layout_image.tcl eco/mark_cells.py
+	mkdir -p $(@D) $(ECO_BUILD)/image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(ECO_BUILD)/image/area.png) IMAGE_RESOLUTION=0.04 \
+	  IMAGE_AREA="$(ECO_IMAGE_AREA)" IMAGE_ROUTING=0 $(PICTURE) flow/layout_image.tcl
+	python3 eco/mark_cells.py $(ECO_REPORTS)/eco_cells.txt $(ECO_BUILD)/image/area.png "$(ECO_IMAGE_AREA)" 0.04 $@ \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	test $$(stat -c %s $@) -lt 300000
 
 # The ECO configuration's bench on the patched copies, as CI runs it
 eco-bench: eco-sources

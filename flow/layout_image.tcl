@@ -22,4 +22,8 @@ set options {}
 foreach {control value} $settings {
   lappend options -display_option [list $control $value]
 }
+# Draw the whole die, or the area IMAGE_AREA (left bottom right top, um)
+if {[info exists ::env(IMAGE_AREA)]} {
+  lappend options -area $::env(IMAGE_AREA)
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)
