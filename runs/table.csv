@@ -34,3 +34,7 @@ flow-09,frozen RTL (DECIM_MULTIPLIERS 6),whole sign-off (SIGNOFF PASS; ir 2.52% 
 ci-place-09,frozen RTL (DECIM_MULTIPLIERS 6),place (CI from a clean checkout of commit 0eecdfa),-54.5,-559.7,-0.9 (before hold repair),,not run,,make timing in CI; runs/flow-09-register-file.rst
 drc-seed2,frozen RTL (DECIM_MULTIPLIERS 6),DRC of the flow-09 layout (second draw of 154 windows),,,,,0 DRC,,runs/flow-09-register-file.rst
 release-1.1,frozen RTL (DECIM_MULTIPLIERS 6),sign-off --release of the flow-09 layout (SIGNOFF PASS),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/flow-09-register-file.rst
+rel-12,frozen RTL (DECIM_MULTIPLIERS 6),make signoff from a clean checkout of commit 4b1747e (SIGNOFF PASS; final DEF and netlist identical to flow-09),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/eco-01-refused-arm.rst
+eco-trial-1,release 1.2 RTL (refused arm),ECO on the flow-09 layout (arm gated after its decode),-76.3 (SS func; 27 endpoints),,+3.4 (FF shift),,0 router,,runs/eco-01-refused-arm.rst
+eco-trial-4,release 1.2 RTL (refused arm),ECO on the flow-09 layout (enable gated; 172 cells),+19.6 (SS func),0.0,+3.55 (FF shift),,0 router,,runs/eco-01-refused-arm.rst
+eco-01,release 1.2 RTL (refused arm),make eco-signoff from a clean checkout of commit a769832 (SIGNOFF FAIL on equiv alone; own checks PASS),+19.6 (SS func),0.0,+3.55 (FF shift),,0 router; 0 DRC,38710 (53.86%),runs/eco-01-refused-arm.rst

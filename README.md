@@ -17,60 +17,72 @@ the plan in [doc/design_review.rst](doc/design_review.rst), the integration
 notes for the SoC in [doc/integration.rst](doc/integration.rst) and the
 record of the memory rebank in [doc/rebank.rst](doc/rebank.rst).
 
-## Sign-off
+## Releases and sign-off
 
-`prach` is **signed off**: run flow-09, `make signoff THREADS=8
-SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean build on commit
-cdca9fc, ended in SIGNOFF PASS (28 checks passed, 6 with nothing to judge)
-and the project's own checks passed on the same layout. `signoff/pending`
-is empty. The figures below come from that run and stand in
-`runs/signoff.csv`; the record is
-[runs/flow-09-register-file.rst](runs/flow-09-register-file.rst). Later
-commits change documents only. `make handoff` builds the hand-off views
-from that layout.
+Release 1.2 is release 1.1's routed layout with one functional ECO in the
+scheduler, and it is not signed off yet. An arm of a technology that comes
+while that technology's capture still runs is refused, so the running
+occasion is reported on its own samples and the refused occasions count as
+overruns (interface specification, Occasions). Release 1.1 took such an arm and reported that
+occasion from two occasions' samples. The integration notes (Releases,
+Known limits) give each release's limits, and
+[doc/images/eco_cells.png](doc/images/eco_cells.png) shows the ECO's new
+cells in the scheduler's area.
 
-`signoff run signoff/prach.toml -D build=build/flow --release` on the same
-layout also ended in SIGNOFF PASS (29 checks passed, the record check
-among them, whose figures stayed within its bounds of flow-09's). Release 1.1
-is the commit that records it, with the layout of cdca9fc.
+| Release | Commit | Layout | Sign-off |
+|---|---|---|---|
+| 1.2 | not released: layout of a769832, not signed off | release 1.1's routed layout with 172 gates added by `eco/refused_arm.tcl` | run eco-01: `make eco-signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean build on commit a769832, `signoff/prach-eco.toml`: SIGNOFF FAIL, on `equiv` alone (161 next states outside the edit undecided; the item stands in `tb/pending`); own checks PASS |
+| 1.1 | 78a17e0 | the frozen RTL placed and routed by the flow (layout of commit cdca9fc) | run flow-09: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS; `--release` on the same layout SIGNOFF PASS; run rel-12: `make signoff THREADS=8 SIGNOFF_JOBS=10` from a clean checkout of commit 4b1747e, without a lock folder: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS, the same figures, and a final DEF and netlist identical to flow-09's |
 
-Release 1.0 (commit 4d8ce9b) came before it and was not signed off: its
+Release 1.0 (commit 4d8ce9b) came before them and was not signed off: its
 run, flow-08, missed the static drop on `VDD` (3.13%) and the port buffer
 of `sample_tvalid`.
 
+The records are [runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst)
+and [runs/flow-09-register-file.rst](runs/flow-09-register-file.rst), and
+both runs' figures stand in `runs/signoff.csv`. `tb/pending` holds the one
+open item of release 1.2, the `equiv` check. Commits after a769832 change
+documents, the ECO picture and its drawing script only. `make handoff`
+builds the hand-off views of release 1.1 and `make eco-handoff` those of
+release 1.2.
+
 ## Targets and results
 
-Figures come from the runs named in the last column: flow-09 is the whole
-sign-off run on commit cdca9fc, and the CI trial is `.ci/run` on a clean
-checkout of commit 0eecdfa. Run records are in [runs/](runs/).
+Figures come from the runs named: flow-09 is release 1.1's whole sign-off
+run on commit cdca9fc, eco-01 release 1.2's on commit a769832, and the CI
+trial `.ci/run` on a clean checkout of the commit named. Run records are in
+[runs/](runs/).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 (flow-09) | Release 1.2 (eco-01) |
 |---|---|---|---|
-| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +20.0 ps routed (func, SS), in the interpolator's multiplier; placed with ideal clocks -54.5 ps in CI (6.0% of the period) | sign-off, flow-09; CI trial |
-| Hold | 8 ps uncertainty, FF too | worst hold slack +5.4 ps (func, FF) and +3.4 ps (shift, FF), both on the same scan link | sign-off, flow-09 |
-| Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | sign-off, flow-09 |
-| Scan shift | 100 MHz on both clocks, 12 chains | 12 chains (11 x 2,690 on `clk`, 1,194 on `reg_clk`), 30,784 scan flops; every chain shifts | sign-off slack, `make scan-shift`, flow-09 |
-| Cells | about 50,000 | 118,497 after synthesis at 6 decimator lanes (the nearest setting); 130,808 in the final layout, 4,249 of them hold buffers (13,668 in flow-07b); see State | synthesis and flow-09 |
-| SRAM macros | 14, no 256x256 instance | 14; no withdrawn shape in the netlist or GDS | synthesis, `make final-withdrawn`, flow-09 |
-| LTE report latency | at most 150,000 cycles, 16 roots | 142,349 | bench `workload`, flow-09 |
-| NR report latency | at most 25,000 cycles, 8 roots | 19,356 | bench `workload`, flow-09 |
-| Sample stalls | none | 0 in every run | bench, flow-09 |
-| Outline | rectangle 1.6 to 1, long edge south, 53% utilization | frozen: die 344.736 x 215.460 um (74,277 um2), core 340.416 x 211.140 um; 53.8% in the final layout with the tree and hold buffers | `make final-targets`, flow-09 |
-| SLVT share | at most 25% of cells | 4.2% (5,498 of 130,808 cells) | `make final-targets`, flow-09 |
-| South pin order | fabric order, stream 0 westmost, I before Q, LSB first | 327 pins in order in the placed layout, the abstract and the GDS labels | `make check-layout`, `make pin-order`, flow-09 |
-| Layers | signals M1 to M7, power M8 and M9 | as specified | `make check-layout`, sign-off routing |
-| Static IR drop | at most 3% per rail | `VDD` 2.52% (17.6 mV) and `VSS` 1.11% (7.8 mV), both at the register file; the memories count at their Liberty power plus the specified power | sign-off, flow-09 |
-| Port buffers | a buffer at every port | every port buffered | sign-off electrical, flow-09 |
-| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, as the command samples, and 154 more in a second draw), 0 router markers, routing and LVS pass | sign-off, flow-09; `--only drc --seed 2` |
-| Power | workload activity for the drop | 132.2 mW at the workload (estimate: the memories count their typical-only Liberty power plus the specified power) | sign-off, flow-09 |
-| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 28 of 30 and 18 of 20 mutants caught (27 of 30 in the CI trial) | sign-off, flow-09; CI trial |
-| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in CI; sign-off equiv passes | CI, flow-09 |
+| Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +20.0 ps routed (func, SS), in the interpolator's multiplier; placed with ideal clocks -54.5 ps in CI (6.0% of the period, CI trial of 0eecdfa) | +19.6 ps (func, SS), the same interpolator path; the paths that the ECO touches keep at least +13.4 ps by own timing with the flow's parasitics (`make eco-paths`) |
+| Hold | 8 ps uncertainty, FF too | +5.4 ps (func, FF) and +3.4 ps (shift, FF), both on the same scan link | +3.55 ps (shift, FF), on the same scan link |
+| Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | met in both modes |
+| Scan shift | 100 MHz on both clocks, 12 chains | 12 chains (11 x 2,690 on `clk`, 1,194 on `reg_clk`), 30,784 scan flops; every chain shifts | the same chains; every chain shifts |
+| Cells | about 50,000 | 118,497 after synthesis at 6 decimator lanes (the nearest setting); 130,808 in the final layout, 4,249 of them hold buffers; see State | 118,849 after synthesis of the patched RTL, the reference netlist; 130,980 in the layout, 172 of them added by the ECO |
+| SRAM macros | 14, no 256x256 instance | 14; no withdrawn shape in the netlist or GDS | 14; no withdrawn shape |
+| LTE report latency | at most 150,000 cycles, 16 roots | 142,349 | 142,349 |
+| NR report latency | at most 25,000 cycles, 8 roots | 19,356 | 19,356 |
+| Sample stalls | none | 0 in every run | 0 in every run |
+| Outline | rectangle 1.6 to 1, long edge south, 53% utilization | frozen: die 344.736 x 215.460 um (74,277 um2), core 340.416 x 211.140 um; 53.8% in the final layout | unchanged (frozen outline, pins and pin order); 53.86% |
+| SLVT share | at most 25% of cells | 4.2% (5,498 of 130,808 cells) | 4.3% (5,665 of 130,980 cells) |
+| South pin order | fabric order, stream 0 westmost, I before Q, LSB first | 327 pins in order in the placed layout, the abstract and the GDS labels | 327 pins in order in the abstract and the GDS labels, also in `make eco-handoff`'s views |
+| Layers | signals M1 to M7, power M8 and M9 | as specified | as specified |
+| Static IR drop | at most 3% per rail | `VDD` 2.52% (17.6 mV) and `VSS` 1.11% (7.8 mV), both at the register file | `VDD` 2.52% and `VSS` 1.11%, as in release 1.1 |
+| Port buffers | a buffer at every port | every port buffered | every port buffered |
+| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, and 154 more in a second draw), 0 router markers, routing and LVS pass | DRC passes (154 windows), 0 router markers, routing and LVS pass |
+| Power | workload activity for the drop | 132.2 mW (estimate: the memories count their typical-only Liberty power plus the specified power) | 132.2 mW (estimate, as for release 1.1) |
+| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 28 of 30 and 18 of 20 mutants caught | 10 runs pass on the RTL (54 s in all) and 20 on the netlists; 99.3% lines and 98.1% branches; 27 of 30 mutants caught and 1 proved equivalent, 18 of 20 |
+| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in CI; sign-off equiv passes | `equiv` fails: 161 next states of the transform's and interpolator's multipliers undecided against the resynthesized reference; `rtl` passes; the project's equivalence check: EQUIVALENT |
+| ECO size | no start cell moved, frozen ports, pins, pin order, outline, clock tree and placement | | 172 cells added, none moved, removed or resized; 280 nets routed again; ports, pins, pin order, outline, clock tree and placement unchanged |
 
 ## State
 
-The block is signed off at commit cdca9fc (run flow-09). The RTL is frozen
-(specification, RTL freeze) at commit 795bdd5, and the outline with it
-(specification, Floorplan; `flow/outline.mk`).
+Release 1.2 is not signed off: run eco-01 passed every check but `equiv`, whose undecided points lie outside the edit. Release 1.1 is signed off at commit cdca9fc (run
+flow-09). The RTL is frozen (specification, RTL freeze) at commit 795bdd5,
+and the outline with it (specification, Floorplan; `flow/outline.mk`).
+Release 1.2 leaves both as they are: its RTL and bench changes are patches
+in `eco/`, which make applies to copies.
 
 Closed:
 
@@ -96,9 +108,24 @@ Closed:
 - The project's own checks: scan shift through all 12 chains, four-state
   reset, the three-cycle store read, the layout targets and the pin order,
   each shown failing on a spoiled input ([doc/checks.rst](doc/checks.rst)).
+- The refused arm (release 1.2): the rule in the interface specification,
+  the model, two bench runs (`refused_nr`, `refused_lte`) that fail on
+  release 1.1's RTL and pass on the ECO's, the scheduler unit test with
+  two refused cases, and the ECO as a scripted stage on release 1.1's
+  routed database (172 gates, no register, no start cell moved), proved
+  equal to the patched RTL, with its own sign-off configuration
+  ([runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst)).
 
 Open:
 
+- Release 1.2 is not signed off. In run eco-01 every check passed but
+  `equiv`, which left 161 next states undecided between the final netlist
+  and the synthesis of the patched RTL: the transform's butterflies and
+  twiddle rounding and the interpolator's addends, which the ECO does not
+  touch but the resynthesis mapped differently. The `rtl` check and the
+  project's equivalence check prove the final netlist equal to the patched
+  RTL. The next steps are in
+  [runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst).
 - Only 154 of the die's 770 DRC windows are checked in a run, as the
   sign-off command samples them. A second draw (`--seed 2`) on the flow-09
   layout passed as well, so at most 308 windows are checked.
@@ -117,18 +144,17 @@ Open:
   mutant check in flow-09, but survives in CI, where the same proof runs out
   of its CPU limit on a loaded machine.
 - The bench's runs take 43 s in all (flow-09), over the 40 s that keeps
-  gate simulation and mutants quick.
-- An occasion that still runs at beat 0 of the next armed subframe or slot
-  of its technology is reported wrongly, and the interface does not say
-  what should happen. The arm stops the interpolator's grid, so the
-  capture takes its remaining samples from the next occasion, which counts
-  as an overrun. A probe on the RTL (NR, 12 repetitions, `NR_START`
-  10,000, slots 0 and 1 armed; a scratch case, not in the bench) sent the
-  first occasion's first packet 141 beats after the second occasion's last
-  sample, with one overrun in its header. Only a start beat that puts an occasion
-  past the end of its subframe or slot (`LTE_START` above 6,144, or an NR
-  occasion past beat 30,719 of its slot), with the next one armed, reaches
-  it.
+  gate simulation and mutants quick, and release 1.2's ten take 54 s in eco-01
+  (51 to 64 s on a loaded machine).
+- Release 1.1 reports an occasion whose capture still runs at its
+  technology's next armed beat 0 from two occasions' samples. Release 1.2
+  refuses that arm. The refusal's thresholds are not tested at their edges
+  or under beat jitter, and an arm refused just after an overrun of the
+  running slot has no bench run ([doc/verification.rst](doc/verification.rst),
+  Known gaps).
+- In both releases an occasion that has not started by its technology's
+  next taken arm is dropped without a count; the interface specification
+  asks for every occasion to start within its subframe or slot.
 
 ## Building and testing
 
@@ -137,10 +163,12 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the bench, coverage and mutant checks of the sign-off command on the
-RTL, the unit tests of every unit against its model, synthesis, floorplan and
-placement with their checks, equivalence of the placed netlist with the RTL,
-the early sign-off on the placed layout, and the layout target check with its
-failing demonstration. `make place`, `make timing`, `make bench` and
+RTL, the unit tests of every unit against its model, release 1.2's scheduler
+unit test and the design and bench checks of its configuration on the
+patched copies, with the new runs shown failing on release 1.1's RTL,
+synthesis, floorplan and placement with their checks, equivalence of the
+placed netlist with the RTL, the early sign-off on the placed layout, and
+the layout target check with its failing demonstration. `make place`, `make timing`, `make bench` and
 `make unit` run the steps alone. Results go to `build/`, which you can make a
 link to a cache folder.
 
@@ -156,6 +184,19 @@ modes) and holds their south pins to the fabric's order;
 step. `make floorplan-image`, `make image`, `make clock-report` and
 `make read-path` draw and report the final layout.
 
+Release 1.2 has targets of its own. `make eco-sources` applies the patches
+in `eco/` to copies under `build/eco/src`, `make eco-synth` synthesizes the
+patched RTL with the release's script as the reference netlist, and
+`make eco-gds` edits release 1.1's routed database in `build/flow` with
+`eco/refused_arm.tcl` and finishes it into `build/eco`. `make eco-signoff`
+rebuilds release 1.1 from a clean build, applies the ECO, runs
+`signoff run signoff/prach-eco.toml` and the project's own checks of the
+ECO layout. `make eco-paths` times the touched paths on both layouts,
+`make eco-bench`, `make eco-bench-demo` and `make eco-unit` run the ECO's
+bench, its demonstration on release 1.1 and its unit test, and
+`make eco-handoff` writes release 1.2's hand-off views into
+`build/handoff-eco/`.
+
 Needed tools: the sign-off command `signoff`, Verilator, OpenROAD with
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, KLayout, ImageMagick and
 Python 3 with numpy. The synthesis, place-and-route, simulation and
@@ -169,10 +210,11 @@ listed in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog of every unit, one module a file, and the wrappers of the SRAMs, clock gate and synchronizers |
 | `macros/` | Simulation models of the macros whose kit views are empty or have other ports |
 | `model/` | Bit-accurate Python models and the filter and table generators |
-| `tb/`, `tests/` | Top-level testbench, case generator and generated cases, unit tests |
+| `tb/`, `tests/` | Top-level testbench and the pending list, case generator and generated cases, unit tests |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `tools/` | Technology set-up, floorplan, grid, scan, placement, checks and hand-off views; the tool layer |
 | `checks/` | The project's own checks of the final layout |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations of both releases and the locked limits |
+| `eco/` | Release 1.2: the RTL and unit-test patches, the design file of the patched copies, the edit of the routed database and its make targets |
 | `runs/` | Table of layout runs and a record of each run that decided something |
 | `doc/` | Specification, chapters, integration notes and the rebank record |
