@@ -42,7 +42,11 @@ The records are [runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst)
 and [runs/flow-09-register-file.rst](runs/flow-09-register-file.rst), and
 both runs' figures stand in `runs/signoff.csv`. `tb/pending` holds the one
 open item of release 1.2, the `equiv` check. Commits after a769832 change
-documents, the ECO picture and its drawing script only. `make handoff`
+documents, the ECO picture and its drawing script only. CI trials on this
+work passed: the function half (`make ci-function`, with release 1.2's unit
+test, bench and demonstration) on a clean checkout of 5b88a46, and the
+layout half (`make ci-layout`, placed slack -54.5 ps as before) on one of
+3af97ed. `make handoff`
 builds the hand-off views of release 1.1 and `make eco-handoff` those of
 release 1.2.
 
