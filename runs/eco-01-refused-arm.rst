@@ -267,8 +267,10 @@ Next
 ----
 
 ``equiv`` needs the check to decide the 161 next states between the two
-mappings. Two ways were not tried to the end here: ``equiv`` alone with more
-patience (a run at patience 10 had not ended when this record was
-committed), and a synthesis of both releases that keeps the scheduler
-apart, which would change release 1.1's netlist and so needs a release of
-its own.
+mappings. A run of ``equiv`` alone on the same layout with patience 10 in
+place of 3 (a scratch copy of the configuration, 5,000 s) left 38 of them
+undecided: 28 in the butterflies, 7 in the twiddle rounding and 3 in the
+interpolator's addends. More effort narrows the gap but did not close it.
+A synthesis of both releases that keeps the scheduler apart, so that the
+rest maps alike, was not tried: it would change release 1.1's netlist and
+so needs a release of its own.

@@ -128,8 +128,8 @@ Open:
   twiddle rounding and the interpolator's addends, which the ECO does not
   touch but the resynthesis mapped differently. The `rtl` check and the
   project's equivalence check prove the final netlist equal to the patched
-  RTL. The next steps are in
-  [runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst).
+  RTL. `equiv` alone at patience 10 left 38 undecided. The next steps are
+  in [runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst).
 - Only 154 of the die's 770 DRC windows are checked in a run, as the
   sign-off command samples them. A second draw (`--seed 2`) on the flow-09
   layout passed as well, so at most 308 windows are checked.
