@@ -59,8 +59,16 @@ foreach module {prach_sync prach_reset_sync} {
 close $synchronizers
 
 # Synthesize
-synthesize -stages $out_dir/stages
+# SYNTH_LIKE names the choices file of an earlier build. An ECO's reference
+# netlist is built with the release's choices, so that the operators that the
+# change leaves alone come out as the release's layout has them.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out_dir/stages {*}$like
 report_results
+report_choices > $out_dir/choices.txt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
