@@ -52,12 +52,15 @@ $(PLATFORM_DIR)/.ready: $(PLATFORM_STAMP)
 platform: $(PLATFORM_DIR)/.ready
 
 # Synthesis
-STAMP_INPUTS_synth = $(RTL_SOURCES) tools/synth.tcl constraints/prach.func.sdc constraints/prach.common.sdc $(PLATFORM_DIR)/.ready
+# SYNTH_LIKE may name the choices file of an earlier build, whose operators
+# the new build then follows where they are unchanged (release 1.2's reference)
+SYNTH_LIKE ?=
+STAMP_INPUTS_synth = $(RTL_SOURCES) tools/synth.tcl constraints/prach.func.sdc constraints/prach.common.sdc $(PLATFORM_DIR)/.ready $(SYNTH_LIKE)
 STAMP_EXTRA_synth = DECIM_MULTIPLIERS=$(DECIM_MULTIPLIERS)
 $(BUILD)/stamps/synth.sum: $(PLATFORM_DIR)/.ready
 $(BUILD)/results/synth/prach.v: $(BUILD)/stamps/synth.sum
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(THREADS) SYNTH_OUT_DIR=$(abspath $(@D)) SYNTH_TOP=prach \
+	SYNTH_THREADS=$(THREADS) SYNTH_OUT_DIR=$(abspath $(@D)) SYNTH_TOP=prach SYNTH_LIKE=$(SYNTH_LIKE) \
 	SYNTH_PARAMETERS="DECIM_MULTIPLIERS $(DECIM_MULTIPLIERS)" \
 	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_SDC=$(abspath constraints/prach.func.sdc) \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log

@@ -40,9 +40,13 @@ $(ECO_SOURCES)/.patched: $(ECO_BUILD)/stamps/eco-sources.sum
 
 eco-sources: $(ECO_SOURCES)/.patched
 
-# Reference netlist: the ECO's RTL through the release's synthesis
-$(ECO_BUILD)/results/synth/prach.v: $(ECO_SOURCES)/.patched FORCE
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_SOURCES="$(ECO_RTL_SOURCES)"
+# Reference netlist: the ECO's RTL through the release's synthesis, which
+# builds every unchanged operator as the release's synthesis chose to. A plain
+# build maps some of the transform's and the interpolator's multipliers
+# otherwise, and the equivalence check then can't pair them with the layout's.
+$(ECO_BUILD)/results/synth/prach.v: $(ECO_SOURCES)/.patched $(BUILD)/results/synth/prach.v FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_SOURCES="$(ECO_RTL_SOURCES)" \
+	  SYNTH_LIKE=$(abspath $(BUILD)/results/synth/choices.txt)
 
 eco-synth: $(ECO_BUILD)/results/synth/prach.v
 
