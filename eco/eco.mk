@@ -17,7 +17,7 @@ ECO_LOGS := $(ECO_BUILD)/orfs/logs/asap7/prach/base
 ECO_FINAL := $(ECO_BUILD)/results/final
 ECO_ROUTING = $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds eco-paths eco-signoff eco-handoff eco-bench eco-bench-demo eco-unit eco-image clean-eco
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-paths eco-signoff eco-handoff eco-bench eco-bench-demo eco-bench-edges eco-unit eco-image clean-eco
 
 # The rules below stand only where the release has a build folder of its
 # own. Synthesis of the patched RTL reads this file again with the ECO's
@@ -110,21 +110,35 @@ $(ECO_IMAGE): $(ECO_FINAL)/prach.def flow/layout_image.tcl eco/mark_cells.py
 eco-bench: eco-sources
 	signoff run signoff/prach-eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/eco-bench
 
-# Show the ECO's two new bench runs failing on release 1.1's RTL, through a
-# scratch configuration that names the release's RTL and bench
-ECO_NEW_RUNS := refused_nr refused_lte
-eco-bench-demo:
-	mkdir -p $(ECO_BUILD)/demo
+# Scratch configuration for bench runs outside the sign-off bench and its
+# time: $(call runs_config,FOLDER,NAME,RUNS,SOURCES), where SOURCES is
+# "release" for release 1.1's RTL and bench, or "eco" for the patched copies
+define runs_config
+	mkdir -p $1
 	python3 -c 'import json; design = json.load(open("eco/design.json")); release = json.load(open("design.json")); \
-	  design["files"] = release["files"]; design["bench"]["files"] = release["bench"]["files"]; \
-	  design["bench"]["plusargs"] = ["+test=" + name for name in "$(ECO_NEW_RUNS)".split()]; \
-	  json.dump(design, open("$(ECO_BUILD)/demo/release.json", "w"), indent=2)'
-	printf 'include = ["signoff/prach.limits.toml", "signoff/prach.common.toml"]\nname = "prach-release-rtl"\ndesign = "%s"\n' \
-	  $(ECO_BUILD)/demo/release.json > $(ECO_BUILD)/demo/release.toml
-	if signoff run $(ECO_BUILD)/demo/release.toml --only bench -j 2 --out $(ECO_BUILD)/demo/bench > $(ECO_BUILD)/demo/bench.log 2>&1; then \
+	  source = design if "$4" == "eco" else release; \
+	  design["files"] = source["files"]; design["bench"]["files"] = source["bench"]["files"]; \
+	  design["bench"]["plusargs"] = ["+test=" + name for name in "$3".split()]; \
+	  json.dump(design, open("$1/$2.json", "w"), indent=2)'
+	printf 'include = ["signoff/prach.limits.toml", "signoff/prach.common.toml"]\nname = "prach-$2"\ndesign = "%s"\n' \
+	  $1/$2.json > $1/$2.toml
+endef
+
+# Show the ECO's refused runs failing on release 1.1's RTL: the two of the
+# sign-off bench and the two at the thresholds
+ECO_NEW_RUNS := refused_nr refused_lte refused_lte_edge refused_nr_edge
+eco-bench-demo:
+	$(call runs_config,$(ECO_BUILD)/demo,release-rtl,$(ECO_NEW_RUNS),release)
+	if signoff run $(ECO_BUILD)/demo/release-rtl.toml --only bench -j 4 --out $(ECO_BUILD)/demo/bench > $(ECO_BUILD)/demo/bench.log 2>&1; then \
 	  cat $(ECO_BUILD)/demo/bench.log; echo "eco-bench-demo: FAIL the new runs passed on release 1.1"; exit 1; fi
 	for name in $(ECO_NEW_RUNS); do grep "fail run/test=$$name:" $(ECO_BUILD)/demo/bench.log; done
-	echo "eco-bench-demo: PASS both new runs failed on release 1.1's RTL"
+	echo "eco-bench-demo: PASS every refused run failed on release 1.1's RTL"
+
+# Runs one beat below and at each refusal threshold, on the patched copies
+ECO_EDGE_RUNS := refused_lte_edge taken_lte_edge refused_nr_edge taken_nr_edge
+eco-bench-edges: eco-sources
+	$(call runs_config,$(ECO_BUILD)/edges,eco-edges,$(ECO_EDGE_RUNS),eco)
+	signoff run $(ECO_BUILD)/edges/eco-edges.toml --only bench -j 4 --out $(ECO_BUILD)/edges/bench
 
 # Scheduler unit test of the ECO, its patched bench on the patched scheduler
 eco-unit: eco-sources

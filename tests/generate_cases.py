@@ -732,8 +732,59 @@ def case_refused_lte():
     return case
 
 
+def edge_case(name, seed, tech, start, refused):
+    """An occasion that ends one beat before or at the next armed beat 0.
+
+    At a ratio of 1.0 the interface specification gives exact thresholds:
+    LTE_START 6,120, and an NR start of 30,712 - 2,048 R. One root keeps
+    the job short, and the counter is read just after the next beat 0.
+    """
+    case = Case(name, seed)
+    if tech == LTE:
+        config = lte_config(subframes=0x003, start=start, roots=[129])
+        settings = {"lte": config, "nr": off(nr_config())}
+    else:
+        config = nr_config(slots=0x003, repetitions=12, start=start, cp=sig.NR_CP["B4"], roots=[37],
+                           threshold=fp16(16.0))
+        settings = {"lte": off(lte_config()), "nr": config}
+    case.prologue(settings, (302, 0), reset_values=False, readback=False)
+    case.occasion(tech, 0, config, overruns=int(refused))
+    if tech == LTE:
+        case.lte_user(0, 129, 78, start - sig.LTE_CP + 120, 0.25)
+        counter = "LTE_OVERRUNS"
+    else:
+        case.nr_user(0, config, 0, 37, 26, 16, 0.3)
+        counter = "NR_OVERRUNS"
+    case.script.wait_beat(case.strobe(1) + 40)
+    case.script.read(counter, int(refused))
+    overruns = (int(refused), 0) if tech == LTE else (0, int(refused))
+    case.finish((int(tech == LTE), int(tech == NR), 1) + overruns)
+    return case
+
+
+def case_refused_lte_edge():
+    """LTE_START at the refusal threshold: subframe 1's arm is refused."""
+    return edge_case("refused_lte_edge", 12, LTE, 6120, True)
+
+
+def case_taken_lte_edge():
+    """LTE_START one beat below the threshold: subframe 1's arm is taken."""
+    return edge_case("taken_lte_edge", 13, LTE, 6119, False)
+
+
+def case_refused_nr_edge():
+    """NR start at the threshold for 12 repetitions: slot 1's arm is refused."""
+    return edge_case("refused_nr_edge", 14, NR, 30712 - 2048 * 12, True)
+
+
+def case_taken_nr_edge():
+    """NR start one beat below the threshold: slot 1's arm is taken."""
+    return edge_case("taken_nr_edge", 15, NR, 30712 - 2048 * 12 - 1, False)
+
+
 CASES = [case_workload, case_preempt, case_fullscale, case_overrun, case_spacing,
-         case_backpressure, case_resets, case_registers, case_refused_nr, case_refused_lte]
+         case_backpressure, case_resets, case_registers, case_refused_nr, case_refused_lte,
+         case_refused_lte_edge, case_taken_lte_edge, case_refused_nr_edge, case_taken_nr_edge]
 
 
 def main(names):

@@ -36,7 +36,7 @@ ci-function:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory eco-unit
-	$(MAKE) --no-print-directory eco-bench eco-bench-demo
+	$(MAKE) --no-print-directory eco-bench eco-bench-demo eco-bench-edges
 
 ci-layout:
 	$(MAKE) --no-print-directory check-withdrawn-demo
