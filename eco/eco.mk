@@ -124,9 +124,9 @@ define runs_config
 	  $1/$2.json > $1/$2.toml
 endef
 
-# Show the ECO's refused runs failing on release 1.1's RTL: the two of the
-# sign-off bench and the two at the thresholds
-ECO_NEW_RUNS := refused_nr refused_lte refused_lte_edge refused_nr_edge
+# Show every refused run failing on release 1.1's RTL: the two of the
+# sign-off bench and the three outside it
+ECO_NEW_RUNS := refused_nr refused_lte refused_lte_edge refused_nr_edge refused_after_overrun
 eco-bench-demo:
 	$(call runs_config,$(ECO_BUILD)/demo,release-rtl,$(ECO_NEW_RUNS),release)
 	if signoff run $(ECO_BUILD)/demo/release-rtl.toml --only bench -j 4 --out $(ECO_BUILD)/demo/bench > $(ECO_BUILD)/demo/bench.log 2>&1; then \
@@ -134,8 +134,9 @@ eco-bench-demo:
 	for name in $(ECO_NEW_RUNS); do grep "fail run/test=$$name:" $(ECO_BUILD)/demo/bench.log; done
 	echo "eco-bench-demo: PASS every refused run failed on release 1.1's RTL"
 
-# Runs one beat below and at each refusal threshold, on the patched copies
-ECO_EDGE_RUNS := refused_lte_edge taken_lte_edge refused_nr_edge taken_nr_edge
+# Runs one beat below and at each refusal threshold, and a refusal just
+# after an overrun of the running slot, on the patched copies
+ECO_EDGE_RUNS := refused_lte_edge taken_lte_edge refused_nr_edge taken_nr_edge refused_after_overrun
 eco-bench-edges: eco-sources
 	$(call runs_config,$(ECO_BUILD)/edges,eco-edges,$(ECO_EDGE_RUNS),eco)
 	signoff run $(ECO_BUILD)/edges/eco-edges.toml --only bench -j 4 --out $(ECO_BUILD)/edges/bench

@@ -782,9 +782,29 @@ def case_taken_nr_edge():
     return edge_case("taken_nr_edge", 15, NR, 30712 - 2048 * 12 - 1, False)
 
 
+def case_refused_after_overrun():
+    """A refused slot arm just after a later occasion of the running slot overran.
+
+    Occasion 0 of slot 0 holds the accumulator, so occasion 1 overruns at
+    its start 8 beats before slot 1's beat 0. Occasion 0's capture still
+    runs there, so slot 1's arm is refused and both of its occasions count.
+    """
+    case = Case("refused_after_overrun", 16)
+    nr = nr_config(slots=0x003, repetitions=1, occasions=2, period=2048, start=30712 - 2048,
+                   roots=[37], threshold=fp16(16.0))
+    case.prologue({"lte": off(lte_config()), "nr": nr}, (303, 0), reset_values=False, readback=False)
+    case.occasion(NR, 0, nr, overruns=3)
+    case.nr_user(0, nr, 0, 37, 26, 16, 0.3)
+    case.script.wait_beat(case.slot(1) + 40)
+    case.script.read("NR_OVERRUNS", 3)
+    case.finish((0, 1, 1, 0, 3))
+    return case
+
+
 CASES = [case_workload, case_preempt, case_fullscale, case_overrun, case_spacing,
          case_backpressure, case_resets, case_registers, case_refused_nr, case_refused_lte,
-         case_refused_lte_edge, case_taken_lte_edge, case_refused_nr_edge, case_taken_nr_edge]
+         case_refused_lte_edge, case_taken_lte_edge, case_refused_nr_edge, case_taken_nr_edge,
+         case_refused_after_overrun]
 
 
 def main(names):
