@@ -266,8 +266,8 @@ Two releases of the block exist, and both build from this repository.
        added and no cell of release 1.1 moved, resized or removed
      - ``make eco-gds`` builds it into ``build/eco`` from the release's
        routed database, ``make eco-signoff`` rebuilds both from a clean
-       build and signs the ECO off with ``signoff/prach-eco.toml``. It is
-       not signed off yet: the README gives the open check
+       build and signs the ECO off with ``signoff/prach-eco.toml``. Both
+       releases are signed off at commit 97f2b7a
 
 Release 1.2 changes one behaviour. In release 1.1, an arm of a technology
 that came while that technology's capture still ran (an occasion running

@@ -61,8 +61,14 @@ Sign-off runs these entries, all from the repository root:
 The last two runs test the refused arm of release 1.2. The ECO's design
 file ``eco/design.json`` lists them, with the patched scheduler, and the
 release's ``design.json`` does not. ``make eco-bench`` runs the ECO's
-bench, and ``make eco-bench-demo`` runs the two on release 1.1's RTL, where
-both must fail.
+bench.
+
+Five more runs of release 1.2 stand outside sign-off, because the bench's
+runs must stay short together. ``make eco-bench-edges`` runs them on the
+patched copies through a scratch configuration: ``refused_lte_edge``,
+``taken_lte_edge``, ``refused_nr_edge``, ``taken_nr_edge`` and
+``refused_after_overrun``. ``make eco-bench-demo`` runs every refused case
+on release 1.1's RTL, where each must fail. CI runs both targets.
 
 The cases are generated, and you regenerate them after a change to the
 model or to a case with::
@@ -291,6 +297,28 @@ Runs
        the refused occasion in root 0
      - ECO
      - Refused arm (LTE), the other technology's arm
+   * - ``refused_lte_edge``, ``taken_lte_edge``
+     - One LTE root from ``LTE_START`` 6,120 and 6,119, subframes 0 and 1
+       armed. At 6,120 subframe 1's arm is refused, ``LTE_OVERRUNS`` reads
+       1 40 beats after its strobe and the header has OVERRUNS 1. At 6,119
+       it is taken, the counter reads 0, and the occasion's report must
+       still be its own. Not in the sign-off bench
+     - ECO
+     - Refusal threshold (LTE)
+   * - ``refused_nr_edge``, ``taken_nr_edge``
+     - One NR root, 12 repetitions, from ``NR_START`` 6,136 and 6,135,
+       slots 0 and 1 armed, with the same checks on ``NR_OVERRUNS``. Not in
+       the sign-off bench
+     - ECO
+     - Refusal threshold (NR)
+   * - ``refused_after_overrun``
+     - NR, one repetition, two occasions 2,048 beats apart from
+       ``NR_START`` 28,664, slots 0 and 1 armed. Occasion 1 overruns 8
+       beats before slot 1's beat 0, where occasion 0's capture still runs,
+       so slot 1's arm is refused for both its occasions. ``NR_OVERRUNS``
+       reads 3 and the header has OVERRUNS 3. Not in the sign-off bench
+     - ECO
+     - Refused arm after an overrun
 
 Figures
 -------
@@ -433,25 +461,24 @@ Known gaps
   received is captured, so a run cannot know which packets to expect.
 * Release 1.1 took an arm that came while its technology's capture still
   ran, so the running occasion's capture took the next occasion's samples.
-  ``make eco-bench-demo`` shows ``refused_nr`` and ``refused_lte`` failing
-  there. Release 1.2 refuses such an arm, and these two runs pass.
-* The refused arm's thresholds are not tested at their edges. The runs
-  refuse with ``LTE_START`` 48 beats and an NR start 3,864 beats past the
-  threshold, at a ratio of 1.0, with beats on their grid. The one case that
-  beat jitter can change (an NR beat 0 seven beats after the last input
-  beat that the occasion needs) has no run.
-* An arm refused while a later occasion of the running slot has just
-  counted as an overrun (NR, 1 repetition, 2 occasions 2,048 beats apart
-  from ``NR_START`` 28,664, slots 0 and 1) has no bench run. The model
-  first took that arm, against the RTL, and was corrected, so that only a
-  captured occasion's capture refuses an arm. The scheduler unit test's
-  refused cases cover the scheduler's side.
+  ``make eco-bench-demo`` shows every refused run failing there. Release
+  1.2 refuses such an arm, and these runs pass.
+* The refused arm's thresholds are tested at a ratio of 1.0 and with
+  beats on their grid only, and outside the sign-off bench, so mutants and
+  gate-level runs do not use them. The taken runs pass on release 1.1 too,
+  and would fail only on a refusal one beat early, which no run has shown.
+  The one case that beat jitter can change (an NR beat 0 seven beats after
+  the last input beat that the occasion needs) has no run.
 * A refused slot whose ``NR_REPEAT.OCCASIONS`` is 0 or 7, outside the
   specified range, is not tested.
-* The bench's runs take 51 to 64 s in all on this machine, against the 40 s
-  that the design file gives: 43 to 50 s for the release's eight runs, and
-  5 to 8 s for each refused run, which must reach the next subframe's beat
-  0, about 31,000 beats.
+* The bench's runs take 51 to 64 s in all on this machine (51 s in run
+  eco-02), against the 40 s that the design file gives: 43 to 50 s for the
+  release's eight runs, and 5 to 8 s for each refused run. Each refused run
+  is as long as its case needs: it must pass the next subframe's beat 0,
+  about 31,000 beats in, and then wait for the running occasion's report
+  (``refused_nr`` ends 247 beats after its occasion's last sample, at beat
+  35,122). The five further runs of release 1.2 stay outside the sign-off
+  bench for this reason.
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.

@@ -274,3 +274,8 @@ interpolator's addends. More effort narrows the gap but did not close it.
 A synthesis of both releases that keeps the scheduler apart, so that the
 rest maps alike, was not tried: it would change release 1.1's netlist and
 so needs a release of its own.
+
+Run eco-02 closed the item another way: the reference netlist now follows
+release 1.1's synthesis choices, so that the unchanged multipliers map as
+in the layout, and ``equiv`` proved every next state
+(`eco-02-reference.rst <eco-02-reference.rst>`_).

@@ -28,6 +28,6 @@ prach-eco,max_delays_ns,10.9042
 prach-eco,period_ns,0.904224
 prach-eco,power_mw,132.158
 prach-eco,setup_slack_ns,0.019598
-prach-eco,synth_cells,118849
+prach-eco,synth_cells,118429
 prach-eco,timed_endpoints,126785
 prach-eco,wire_length_um,775676
