@@ -110,6 +110,24 @@ eco-01, so every layout figure is the same.
      - 27 of 30 and one proved equivalent, 18 of 20
      - 27 of 30 and one proved equivalent, 18 of 20
 
+Release 1.1 on the same commit
+------------------------------
+
+Run rel-13 is ``make signoff THREADS=8 SIGNOFF_JOBS=12`` from a clean clone
+of the same commit 97f2b7a, without a lock folder. The synthesis script
+now writes its choices file, and release 1.1's netlist and final DEF came
+out byte for byte those of flow-09::
+
+   PASS  equiv        6 of 6 items passed, 438 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   own checks: PASS
+
+``record`` passed all 18 of its items against ``runs/signoff.csv`` (setup
++19.963 ps, hold +3.449 ps and 132.155 mW among them), and the drop on
+``VDD`` was 2.518% as before. Both configurations' ``lock``
+checks, run on the working checkout beside the locked files, passed.
+
 Not checked
 -----------
 

@@ -41,3 +41,4 @@ eco-01,release 1.2 RTL (refused arm),make eco-signoff from a clean checkout of c
 eco-01-equiv10,release 1.2 RTL (refused arm),equiv alone on the eco-01 layout at patience 10 (FAIL: 38 of 30794 next states undecided),,,,,,,runs/eco-01-refused-arm.rst
 eco-02-equiv,release 1.2 RTL (refused arm),equiv alone on the eco-01 layout against the reference built with release 1.1's synthesis choices (PASS in 145 s),,,,,,,runs/eco-02-reference.rst
 eco-02,release 1.2 RTL (refused arm),make eco-signoff from a clean checkout of commit 97f2b7a (SIGNOFF PASS; own checks PASS),+19.6 (SS func),0.0,+3.55 (FF shift),,0 router; 0 DRC,38710 (53.86%),runs/eco-02-reference.rst
+rel-13,frozen RTL (DECIM_MULTIPLIERS 6),make signoff from a clean checkout of commit 97f2b7a (SIGNOFF PASS; own checks PASS; final DEF identical to flow-09),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/eco-02-reference.rst

@@ -20,7 +20,7 @@ record of the memory rebank in [doc/rebank.rst](doc/rebank.rst).
 ## Releases and sign-off
 
 Release 1.2 is release 1.1's routed layout with one functional ECO in the
-scheduler, and it is not signed off yet. An arm of a technology that comes
+scheduler, and both releases are signed off. An arm of a technology that comes
 while that technology's capture still runs is refused, so the running
 occasion is reported on its own samples and the refused occasions count as
 overruns (interface specification, Occasions). Release 1.1 took such an arm and reported that
@@ -31,7 +31,7 @@ cells in the scheduler's area.
 
 | Release | Commit | Layout | Sign-off |
 |---|---|---|---|
-| 1.2 | not released: layout of a769832, not signed off | release 1.1's routed layout with 172 gates added by `eco/refused_arm.tcl` | run eco-01: `make eco-signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean build on commit a769832, `signoff/prach-eco.toml`: SIGNOFF FAIL, on `equiv` alone (161 next states outside the edit undecided; the item stands in `tb/pending`); own checks PASS |
+| 1.2 | 97f2b7a | release 1.1's routed layout with 172 gates added by `eco/refused_arm.tcl` | run eco-02: `make eco-signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit 97f2b7a, `signoff/prach-eco.toml`: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS; run rel-13: `make signoff THREADS=8 SIGNOFF_JOBS=12` from a clean checkout of the same commit, `signoff/prach.toml`: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS, the figures of `runs/signoff.csv` and the final DEF of flow-09, byte for byte |
 | 1.1 | 78a17e0 | the frozen RTL placed and routed by the flow (layout of commit cdca9fc) | run flow-09: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS; `--release` on the same layout SIGNOFF PASS; run rel-12: `make signoff THREADS=8 SIGNOFF_JOBS=10` from a clean checkout of commit 4b1747e, without a lock folder: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS, the same figures, and a final DEF and netlist identical to flow-09's |
 
 Release 1.0 (commit 4d8ce9b) came before them and was not signed off: its
@@ -39,31 +39,29 @@ run, flow-08, missed the static drop on `VDD` (3.13%) and the port buffer
 of `sample_tvalid`.
 
 The records are [runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst)
-and [runs/flow-09-register-file.rst](runs/flow-09-register-file.rst), and
-both runs' figures stand in `runs/signoff.csv`. `tb/pending` holds the one
-open item of release 1.2, the `equiv` check. Commits after a769832 change
-documents, the ECO picture and its drawing script only. CI trials on this
-work passed: the function half (`make ci-function`, with release 1.2's unit
-test, bench and demonstration) on a clean checkout of 5b88a46, and the
-layout half (`make ci-layout`, placed slack -54.5 ps as before) on one of
-3af97ed. `make handoff`
+(the ECO), [runs/eco-02-reference.rst](runs/eco-02-reference.rst) (its
+sign-off) and [runs/flow-09-register-file.rst](runs/flow-09-register-file.rst),
+and the runs' figures stand in `runs/signoff.csv`. `tb/pending` is empty.
+Runs eco-02 and rel-13 ran without a lock folder beside the checkout, so
+`lock` had nothing to compare. Commits after 97f2b7a add bench runs that
+stand outside sign-off, their CI steps, and documents. `make handoff`
 builds the hand-off views of release 1.1 and `make eco-handoff` those of
 release 1.2.
 
 ## Targets and results
 
 Figures come from the runs named: flow-09 is release 1.1's whole sign-off
-run on commit cdca9fc, eco-01 release 1.2's on commit a769832, and the CI
+run on commit cdca9fc, eco-02 release 1.2's on commit 97f2b7a, and the CI
 trial `.ci/run` on a clean checkout of the commit named. Run records are in
 [runs/](runs/).
 
-| Target | Specification | Release 1.1 (flow-09) | Release 1.2 (eco-01) |
+| Target | Specification | Release 1.1 (flow-09) | Release 1.2 (eco-02) |
 |---|---|---|---|
 | Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +20.0 ps routed (func, SS), in the interpolator's multiplier; placed with ideal clocks -54.5 ps in CI (6.0% of the period, CI trial of 0eecdfa) | +19.6 ps (func, SS), the same interpolator path; the paths that the ECO touches keep at least +13.4 ps by own timing with the flow's parasitics (`make eco-paths`) |
 | Hold | 8 ps uncertainty, FF too | +5.4 ps (func, FF) and +3.4 ps (shift, FF), both on the same scan link | +3.55 ps (shift, FF), on the same scan link |
 | Clock `reg_clk` | 100 MHz, asynchronous | met in both modes | met in both modes |
 | Scan shift | 100 MHz on both clocks, 12 chains | 12 chains (11 x 2,690 on `clk`, 1,194 on `reg_clk`), 30,784 scan flops; every chain shifts | the same chains; every chain shifts |
-| Cells | about 50,000 | 118,497 after synthesis at 6 decimator lanes (the nearest setting); 130,808 in the final layout, 4,249 of them hold buffers; see State | 118,849 after synthesis of the patched RTL, the reference netlist; 130,980 in the layout, 172 of them added by the ECO |
+| Cells | about 50,000 | 118,497 after synthesis at 6 decimator lanes (the nearest setting); 130,808 in the final layout, 4,249 of them hold buffers; see State | 118,429 after synthesis of the patched RTL with release 1.1's choices, the reference netlist; 130,980 in the layout, 172 of them added by the ECO |
 | SRAM macros | 14, no 256x256 instance | 14; no withdrawn shape in the netlist or GDS | 14; no withdrawn shape |
 | LTE report latency | at most 150,000 cycles, 16 roots | 142,349 | 142,349 |
 | NR report latency | at most 25,000 cycles, 8 roots | 19,356 | 19,356 |
@@ -76,14 +74,15 @@ trial `.ci/run` on a clean checkout of the commit named. Run records are in
 | Port buffers | a buffer at every port | every port buffered | every port buffered |
 | DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 of 770 windows, and 154 more in a second draw), 0 router markers, routing and LVS pass | DRC passes (154 windows), 0 router markers, routing and LVS pass |
 | Power | workload activity for the drop | 132.2 mW (estimate: the memories count their typical-only Liberty power plus the specified power) | 132.2 mW (estimate, as for release 1.1) |
-| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 28 of 30 and 18 of 20 mutants caught | 10 runs pass on the RTL (54 s in all) and 20 on the netlists; 99.3% lines and 98.1% branches; 27 of 30 mutants caught and 1 proved equivalent, 18 of 20 |
-| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in CI; sign-off equiv passes | `equiv` fails: 161 next states of the transform's and interpolator's multipliers undecided against the resynthesized reference; `rtl` passes; the project's equivalence check: EQUIVALENT |
+| Bench, coverage, mutants | 90% lines and branches | 8 runs pass on the RTL and on the synthesized and final netlists; 99.3% lines and 98.2% branches; 28 of 30 and 18 of 20 mutants caught | 10 runs pass on the RTL (51 s in all) and 20 on the netlists, and 5 more runs outside sign-off (`make eco-bench-edges`); 99.3% lines and 98.1% branches; 27 of 30 mutants caught and 1 proved equivalent, 18 of 20 |
+| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | EQUIVALENT in CI; sign-off equiv passes | `equiv` passes (every next state proved against the reference) and `rtl` passes; the project's equivalence check: EQUIVALENT |
 | ECO size | no start cell moved, frozen ports, pins, pin order, outline, clock tree and placement | | 172 cells added, none moved, removed or resized; 280 nets routed again; ports, pins, pin order, outline, clock tree and placement unchanged |
 
 ## State
 
-Release 1.2 is not signed off: run eco-01 passed every check but `equiv`, whose undecided points lie outside the edit. Release 1.1 is signed off at commit cdca9fc (run
-flow-09). The RTL is frozen (specification, RTL freeze) at commit 795bdd5,
+Release 1.2 is signed off at commit 97f2b7a (run eco-02). Release 1.1 is
+signed off at commit cdca9fc (run flow-09), and again at 97f2b7a (run
+rel-13). The RTL is frozen (specification, RTL freeze) at commit 795bdd5,
 and the outline with it (specification, Floorplan; `flow/outline.mk`).
 Release 1.2 leaves both as they are: its RTL and bench changes are patches
 in `eco/`, which make applies to copies.
@@ -118,18 +117,15 @@ Closed:
   two refused cases, and the ECO as a scripted stage on release 1.1's
   routed database (172 gates, no register, no start cell moved), proved
   equal to the patched RTL, with its own sign-off configuration
-  ([runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst)).
+  ([runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst)). Its
+  reference netlist follows release 1.1's synthesis choices, so `equiv`
+  proves every next state, and run eco-02 gave SIGNOFF PASS
+  ([runs/eco-02-reference.rst](runs/eco-02-reference.rst)). Five more runs
+  outside sign-off test the refusal thresholds one beat below and at each
+  edge and a refusal just after an overrun (`make eco-bench-edges`).
 
 Open:
 
-- Release 1.2 is not signed off. In run eco-01 every check passed but
-  `equiv`, which left 161 next states undecided between the final netlist
-  and the synthesis of the patched RTL: the transform's butterflies and
-  twiddle rounding and the interpolator's addends, which the ECO does not
-  touch but the resynthesis mapped differently. The `rtl` check and the
-  project's equivalence check prove the final netlist equal to the patched
-  RTL. `equiv` alone at patience 10 left 38 undecided. The next steps are
-  in [runs/eco-01-refused-arm.rst](runs/eco-01-refused-arm.rst).
 - Only 154 of the die's 770 DRC windows are checked in a run, as the
   sign-off command samples them. A second draw (`--seed 2`) on the flow-09
   layout passed as well, so at most 308 windows are checked.
@@ -148,14 +144,16 @@ Open:
   mutant check in flow-09, but survives in CI, where the same proof runs out
   of its CPU limit on a loaded machine.
 - The bench's runs take 43 s in all (flow-09), over the 40 s that keeps
-  gate simulation and mutants quick, and release 1.2's ten take 54 s in eco-01
-  (51 to 64 s on a loaded machine).
+  gate simulation and mutants quick, and release 1.2's ten take 51 s in eco-02
+  (51 to 64 s on a loaded machine). The two refused runs are as long as
+  their cases need, so release 1.2's five further runs stand outside
+  sign-off.
 - Release 1.1 reports an occasion whose capture still runs at its
   technology's next armed beat 0 from two occasions' samples. Release 1.2
-  refuses that arm. The refusal's thresholds are not tested at their edges
-  or under beat jitter, and an arm refused just after an overrun of the
-  running slot has no bench run ([doc/verification.rst](doc/verification.rst),
-  Known gaps).
+  refuses that arm. Its thresholds are tested at a ratio of 1.0 with beats
+  on their grid, outside sign-off, so mutants and gate-level runs do not
+  use those runs. The one case that beat jitter can change has no run
+  ([doc/verification.rst](doc/verification.rst), Known gaps).
 - In both releases an occasion that has not started by its technology's
   next taken arm is dropped without a count; the interface specification
   asks for every occasion to start within its subframe or slot.
@@ -169,7 +167,8 @@ The test command, which continuous integration runs, is:
 It runs the bench, coverage and mutant checks of the sign-off command on the
 RTL, the unit tests of every unit against its model, release 1.2's scheduler
 unit test and the design and bench checks of its configuration on the
-patched copies, with the new runs shown failing on release 1.1's RTL,
+patched copies, the runs at the refusal thresholds, with the refused runs
+shown failing on release 1.1's RTL,
 synthesis, floorplan and placement with their checks, equivalence of the
 placed netlist with the RTL, the early sign-off on the placed layout, and
 the layout target check with its failing demonstration. `make place`, `make timing`, `make bench` and
@@ -190,14 +189,16 @@ step. `make floorplan-image`, `make image`, `make clock-report` and
 
 Release 1.2 has targets of its own. `make eco-sources` applies the patches
 in `eco/` to copies under `build/eco/src`, `make eco-synth` synthesizes the
-patched RTL with the release's script as the reference netlist, and
+patched RTL with the release's script, following release 1.1's synthesis
+choices, as the reference netlist, and
 `make eco-gds` edits release 1.1's routed database in `build/flow` with
 `eco/refused_arm.tcl` and finishes it into `build/eco`. `make eco-signoff`
 rebuilds release 1.1 from a clean build, applies the ECO, runs
 `signoff run signoff/prach-eco.toml` and the project's own checks of the
 ECO layout. `make eco-paths` times the touched paths on both layouts,
-`make eco-bench`, `make eco-bench-demo` and `make eco-unit` run the ECO's
-bench, its demonstration on release 1.1 and its unit test, and
+`make eco-bench`, `make eco-bench-edges`, `make eco-bench-demo` and
+`make eco-unit` run the ECO's bench, its runs outside sign-off, its
+demonstration on release 1.1 and its unit test, and
 `make eco-handoff` writes release 1.2's hand-off views into
 `build/handoff-eco/`.
 
