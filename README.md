@@ -44,7 +44,9 @@ sign-off) and [runs/flow-09-register-file.rst](runs/flow-09-register-file.rst),
 and the runs' figures stand in `runs/signoff.csv`. `tb/pending` is empty.
 Runs eco-02 and rel-13 ran without a lock folder beside the checkout, so
 `lock` had nothing to compare. Commits after 97f2b7a add bench runs that
-stand outside sign-off, their CI steps, and documents. `make handoff`
+stand outside sign-off, their CI steps, and documents. A CI trial,
+`.ci/run` on a clean checkout of c328d2f with an empty home, passed in
+18 minutes (placed slack -54.5 ps as before). `make handoff`
 builds the hand-off views of release 1.1 and `make eco-handoff` those of
 release 1.2.
 
