@@ -5,7 +5,7 @@ set -euo pipefail
 # eqcheck refuses a working folder reached through a link, and build/ is one
 work_dir=$(realpath -m "$1")
 netlist=$2
-stages=$3
+hints=$3
 parameters=$4
 shift 4
 if [[ $work_dir == / || -z $work_dir ]]; then
@@ -63,11 +63,14 @@ head = head.split("(", 1)[0] + "(" + ",\n    ".join(ports) + "\n    "
 rest = re.sub(r"^(\s*)output (\[\d+:0\] )?scan_out;", r"\1wire \2scan_out;", rest, count=1, flags=re.M)
 open(sys.argv[2], "w").write(head + ");" + rest)
 PY
-cp -r "$stages" in/stages
+cp -r "$hints" in/hints
 
 # Compare in functional mode from reset
 # scan_en is held low, both clocks are listed, and the glitch rule is off
-# since the design has two clocks. Each reset is held for the synchronizer's
+# since the design has two clocks. The clock gates that synthesis inferred
+# stand for the enables of their registers (clock_gates: as_enables), as the
+# hints ask, so the proof takes each gate's function as an enable and leaves
+# the gated clock's pulse shape to timing. Each reset is held for the synchronizer's
 # three stages and more. A passing run takes under a minute, but a netlist
 # with a fault took seven minutes to find its trace, and 300 s ended without
 # one, so the budget is 600 s. A run that ends without a verdict fails.
@@ -82,12 +85,13 @@ liberty_files: [${quoted%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
+clock_gates: as_enables
 clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
 reset: {rst_n: 0, reg_rst_n: 0}
 reset_cycles: 8
-hints: ['in/stages']
+hints: ['in/hints']
 threads: ${THREADS:-4}
 budget_wall_s: 600
 report_json: report.json

@@ -25,8 +25,9 @@ foreach library $libraries {
 
 # Keep scan twins for every flop
 # DFFHQx4 and DFFLQx4 have no scan version, and the scan flops themselves
-# come in after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+# come in after the floorplan. ICGx1 in LVT is the one clock gate, for the
+# instantiated gates and those that synthesis infers.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_R ICG*_SL ICGx*DC*_L ICGx2_* ICGx3_* ICGx4_* ICGx5_* ICGx6* ICGx8* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
 
 # Keep every flop LVT
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DH*_ASAP7_75t_R DH*_ASAP7_75t_SL DL*_ASAP7_75t_R DL*_ASAP7_75t_SL}
@@ -58,6 +59,12 @@ foreach module {prach_sync prach_reset_sync} {
 }
 close $synchronizers
 
+# Gate the clocks of register groups that share an enable
+# A gate serves at most 64 bits, so that it can stand beside its registers
+# with a short tree. Its test enable is tied low here, and the scan swap
+# after the floorplan connects it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64
+
 # Synthesize
 # SYNTH_LIKE names the choices file of an earlier build. An ECO's reference
 # netlist is built with the release's choices, so that the operators that the
@@ -67,6 +74,7 @@ if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
   set like [list -like $::env(SYNTH_LIKE)]
 }
 synthesize -stages $out_dir/stages {*}$like
+write_hints $out_dir/hints
 report_results
 report_choices > $out_dir/choices.txt
 report_cell_usage > $out_dir/cell_usage.rpt
