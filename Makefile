@@ -317,7 +317,6 @@ signoff:
 	$(MAKE) own-checks FINAL_DEF=$(BUILD)/results/final/prach.def FINAL_GDS=$(BUILD)/results/final/prach.gds || status=1; \
 	exit $$status
 
-# The testbench and sign-off targets follow here, then the ECO of release 1.2.
+# The testbench and sign-off targets follow here.
 include tests/tests.mk
 -include checks/checks.mk
-include eco/eco.mk

@@ -82,7 +82,9 @@
       "+test=spacing +verilator+rand+reset+2 +verilator+seed+5",
       "+test=backpressure",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=refused_nr",
+      "+test=refused_lte"
     ]
   },
   "spec": "doc/specification.rst",

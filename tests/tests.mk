@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/prach.toml
 CI_OUT := build/ci
 CI_THREADS ?= 8
 
-.PHONY: ci ci-function ci-layout function bench unit
+.PHONY: ci ci-function ci-layout function bench unit bench-edges bench-demo
 
 # Bench on the RTL through the sign-off command, with its lock and design checks
 bench:
@@ -25,9 +25,43 @@ unit:
 	python3 tests/unit/frontend/run.py $(DECIM_MULTIPLIERS)
 	bash tests/unit/control/run.sh
 
+# Scratch configuration for bench runs outside the sign-off bench and its
+# time: $(call runs_config,FOLDER,NAME,RUNS,SCHEDULER), where SCHEDULER
+# replaces rtl/prach_scheduler.sv when it is given
+define runs_config
+	mkdir -p $1
+	python3 -c 'import json; design = json.load(open("design.json")); \
+	  design["files"] = [("$4" or name) if name == "rtl/prach_scheduler.sv" else name for name in design["files"]]; \
+	  design["bench"]["plusargs"] = ["+test=" + name for name in "$3".split()]; \
+	  json.dump(design, open("$1/$2.json", "w"), indent=2)'
+	printf 'include = ["signoff/prach.limits.toml", "signoff/prach.common.toml"]\nname = "prach-$2"\ndesign = "%s"\n' \
+	  $1/$2.json > $1/$2.toml
+endef
+
+# Runs one beat below and at each refusal threshold, and a refusal just
+# after an overrun of the running slot
+EDGE_RUNS := refused_lte_edge taken_lte_edge refused_nr_edge taken_nr_edge refused_after_overrun
+bench-edges:
+	$(call runs_config,$(CI_OUT)/edges,edges,$(EDGE_RUNS))
+	signoff run $(CI_OUT)/edges/edges.toml --only bench -j 4 --out $(CI_OUT)/edges/bench
+
+# Show every refused run failing on a scheduler that takes an arm while the
+# technology's capture runs, as release 1.1 did: the two runs of the sign-off
+# bench and the three outside it
+REFUSED_RUNS := refused_nr refused_lte refused_lte_edge refused_nr_edge refused_after_overrun
+bench-demo:
+	mkdir -p $(CI_OUT)/demo/rtl
+	cp rtl/prach_scheduler.sv $(CI_OUT)/demo/rtl/prach_scheduler.sv
+	patch -s -d $(CI_OUT)/demo -p1 < tests/faults/refused_arm_taken.patch
+	$(call runs_config,$(CI_OUT)/demo,arm-taken,$(REFUSED_RUNS),$(CI_OUT)/demo/rtl/prach_scheduler.sv)
+	if signoff run $(CI_OUT)/demo/arm-taken.toml --only bench -j 4 --out $(CI_OUT)/demo/bench > $(CI_OUT)/demo/bench.log 2>&1; then \
+	  cat $(CI_OUT)/demo/bench.log; echo "bench-demo: FAIL the refused runs passed on a scheduler that takes the arm"; exit 1; fi
+	for name in $(REFUSED_RUNS); do grep "fail run/test=$$name:" $(CI_OUT)/demo/bench.log; done
+	echo "bench-demo: PASS every refused run failed on a scheduler that takes the arm"
+
 # Everything that continuous integration runs, in two chains side by side:
-# the function checks and unit tests with the ECO's bench, and the layout
-# through placement with its checks
+# the function checks and unit tests, and the layout through placement with
+# its checks
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	@echo "ci: every step passed"
@@ -35,8 +69,7 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory eco-unit
-	$(MAKE) --no-print-directory eco-bench eco-bench-demo eco-bench-edges
+	$(MAKE) --no-print-directory bench-demo bench-edges
 
 ci-layout:
 	$(MAKE) --no-print-directory check-withdrawn-demo
