@@ -17,7 +17,7 @@ RTL_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('d
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/prach/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/prach/base
 
-.PHONY: all platform synth floorplan place cts grt route final gds clock-report read-path image floorplan-image handoff signoff timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow
+.PHONY: all platform synth floorplan place cts grt route final gds clock-report read-path image floorplan-image handoff signoff timing equivalence early check-layout check-layout-demo check-withdrawn check-withdrawn-demo clean-flow power-breakdown
 all: place
 
 # Content stamps
@@ -301,6 +301,12 @@ equivalence-demo: $(BUILD)/results/place/prach.def
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD)/results/place/prach.def
 	signoff run signoff/prach.toml --early $< --out $(BUILD)/signoff_early
+
+# Power of a sign-off run by class, unit and macro
+POWER_RUN ?= $(BUILD)/signoff
+power-breakdown:
+	python3 flow/power_breakdown.py $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv $(BUILD)/results/final/prach.v \
+	  --macro-power signoff/prach.limits.toml --csv $(POWER_RUN)/power_breakdown.csv | tee $(POWER_RUN)/power_breakdown.txt
 
 # Sign-off of the level, rebuilt from a clean build to GDS, then the
 # project's own checks of the same layout. The gate-level runs of the bench
