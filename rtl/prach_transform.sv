@@ -92,34 +92,36 @@ module prach_transform
     .DELAY  (512),
     .SECOND (1'b0)
   ) u_butterfly_512 (
-    .clk        (engine_clk),
-    .memory_clk (clk),
-    .reset      (reset),
-    .in_first   (entry_long),
-    .in_size    (entry_size),
-    .in_tag     (entry_tag),
-    .in_data    (entry_data),
-    .out_first  (half_first),
-    .out_size   (half_size),
-    .out_tag    (half_tag),
-    .out_data   (half_data)
+    .clk           (engine_clk),
+    .memory_clk    (clk),
+    .memory_enable (engine_enable),
+    .reset         (reset),
+    .in_first      (entry_long),
+    .in_size       (entry_size),
+    .in_tag        (entry_tag),
+    .in_data       (entry_data),
+    .out_first     (half_first),
+    .out_size      (half_size),
+    .out_tag       (half_tag),
+    .out_data      (half_data)
   );
 
   prach_transform_butterfly #(
     .DELAY  (256),
     .SECOND (1'b1)
   ) u_butterfly_256 (
-    .clk        (engine_clk),
-    .memory_clk (clk),
-    .reset      (reset),
-    .in_first   (half_first),
-    .in_size    (half_size),
-    .in_tag     (half_tag),
-    .in_data    (half_data),
-    .out_first  (quarter_first),
-    .out_size   (quarter_size),
-    .out_tag    (quarter_tag),
-    .out_data   (quarter_data)
+    .clk           (engine_clk),
+    .memory_clk    (clk),
+    .memory_enable (engine_enable),
+    .reset         (reset),
+    .in_first      (half_first),
+    .in_size       (half_size),
+    .in_tag        (half_tag),
+    .in_data       (half_data),
+    .out_first     (quarter_first),
+    .out_size      (quarter_size),
+    .out_tag       (quarter_tag),
+    .out_data      (quarter_data)
   );
 
   logic        long_first;
@@ -194,34 +196,36 @@ module prach_transform
       .DELAY  (128 >> (2 * p)),
       .SECOND (1'b0)
     ) u_first (
-      .clk        (engine_clk),
-      .memory_clk (clk),
-      .reset      (reset),
-      .in_first   (pair_first[p]),
-      .in_size    (pair_size[p]),
-      .in_tag     (pair_tag[p]),
-      .in_data    (pair_data[p]),
-      .out_first  (middle_first),
-      .out_size   (middle_size),
-      .out_tag    (middle_tag),
-      .out_data   (middle_data)
+      .clk           (engine_clk),
+      .memory_clk    (clk),
+      .memory_enable (engine_enable),
+      .reset         (reset),
+      .in_first      (pair_first[p]),
+      .in_size       (pair_size[p]),
+      .in_tag        (pair_tag[p]),
+      .in_data       (pair_data[p]),
+      .out_first     (middle_first),
+      .out_size      (middle_size),
+      .out_tag       (middle_tag),
+      .out_data      (middle_data)
     );
 
     prach_transform_butterfly #(
       .DELAY  (64 >> (2 * p)),
       .SECOND (1'b1)
     ) u_second (
-      .clk        (engine_clk),
-      .memory_clk (clk),
-      .reset      (reset),
-      .in_first   (middle_first),
-      .in_size    (middle_size),
-      .in_tag     (middle_tag),
-      .in_data    (middle_data),
-      .out_first  (turned_first),
-      .out_size   (turned_size),
-      .out_tag    (turned_tag),
-      .out_data   (turned_data)
+      .clk           (engine_clk),
+      .memory_clk    (clk),
+      .memory_enable (engine_enable),
+      .reset         (reset),
+      .in_first      (middle_first),
+      .in_size       (middle_size),
+      .in_tag        (middle_tag),
+      .in_data       (middle_data),
+      .out_first     (turned_first),
+      .out_size      (turned_size),
+      .out_tag       (turned_tag),
+      .out_data      (turned_data)
     );
 
     if (p < 3) begin : g_twiddle

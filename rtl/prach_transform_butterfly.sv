@@ -8,6 +8,7 @@ module prach_transform_butterfly
 ) (
   input  logic        clk,
   input  logic        memory_clk,
+  input  logic        memory_enable,
   input  logic        reset,
   input  logic        in_first,
   input  logic        in_size,
@@ -107,17 +108,20 @@ module prach_transform_butterfly
     prach_transform_delay_memory #(
       .DELAY (DELAY)
     ) u_delay (
-      .clk        (clk),
-      .memory_clk (memory_clk),
-      .reset      (reset),
-      .in_data    (delay_in),
-      .out_data   (delayed)
+      .clk           (clk),
+      .memory_clk    (memory_clk),
+      .memory_enable (memory_enable),
+      .reset         (reset),
+      .in_data       (delay_in),
+      .out_data      (delayed)
     );
   end else begin : g_flops
     logic [31:0] line [DELAY];
     logic        unused_memory_clk;
+    logic        unused_memory_enable;
 
     assign unused_memory_clk = memory_clk;
+    assign unused_memory_enable = memory_enable;
 
     always_ff @(posedge clk) begin
       line[0] <= delay_in;

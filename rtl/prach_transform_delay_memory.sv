@@ -5,6 +5,7 @@ module prach_transform_delay_memory #(
 ) (
   input  logic        clk,
   input  logic        memory_clk,
+  input  logic        memory_enable,
   input  logic        reset,
   input  logic [31:0] in_data,
   output logic [31:0] out_data
@@ -13,9 +14,10 @@ module prach_transform_delay_memory #(
   localparam int WORDS = DELAY / 2;
   localparam int ADDRESS_BITS = $clog2(WORDS);
 
-  // The macro stays on the free clock. While the registers are gated it
-  // repeats their last access, which touches no frame's data because the
-  // gate closes only once the pipeline is empty.
+  // The macro stays on the free clock and takes the enable of the
+  // registers' gate, so that it is accessed only on the edges that the
+  // registers take. Its read data is unknown after an edge without an
+  // access, which only happens while the pipeline is empty.
 
   // Alternate write and read cycles over a ring of words
   logic                    write_cycle;
@@ -54,7 +56,7 @@ module prach_transform_delay_memory #(
   if (DELAY == 512) begin : g_512
     prach_sram_256x64 u_sram (
       .clk        (memory_clk),
-      .enable     (1'b1),
+      .enable     (memory_enable),
       .write      (write_cycle),
       .address    (write_cycle ? pointer : read_address),
       .write_data (write_word),
@@ -63,7 +65,7 @@ module prach_transform_delay_memory #(
   end else if (DELAY == 256) begin : g_256
     prach_sram_128x64 u_sram (
       .clk        (memory_clk),
-      .enable     (1'b1),
+      .enable     (memory_enable),
       .write      (write_cycle),
       .address    (write_cycle ? pointer : read_address),
       .write_data (write_word),
@@ -72,10 +74,10 @@ module prach_transform_delay_memory #(
   end else begin : g_128
     prach_sram_64x64 u_sram (
       .clk           (memory_clk),
-      .read_enable   (!write_cycle),
+      .read_enable   (memory_enable & !write_cycle),
       .read_address  (read_address),
       .read_data     (read_word),
-      .write_enable  (write_cycle),
+      .write_enable  (memory_enable & write_cycle),
       .write_address (pointer),
       .write_data    (write_word)
     );
