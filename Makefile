@@ -289,14 +289,14 @@ SLOW_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 equivalence: $(BUILD)/results/place/prach.def
-	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/equivalence $(abspath $(BUILD)/results/place/prach.v) $(abspath $(BUILD)/results/synth/stages) \
+	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/equivalence $(abspath $(BUILD)/results/place/prach.v) $(abspath $(BUILD)/results/synth/hints) \
 	  "-G DECIM_MULTIPLIERS=$(DECIM_MULTIPLIERS)" $(SLOW_LIBRARIES) $(abspath $(RTL_SOURCES))
 
 # Show the equivalence check failing on the placed netlist with one gate changed
 .PHONY: equivalence-demo
 equivalence-demo: $(BUILD)/results/place/prach.def
 	THREADS=$(THREADS) bash tools/equivalence_demo.sh $(BUILD)/equivalence_demo $(abspath $(BUILD)/results/place/prach.v) \
-	  $(abspath $(BUILD)/results/synth/stages) "-G DECIM_MULTIPLIERS=$(DECIM_MULTIPLIERS)" $(SLOW_LIBRARIES) $(abspath $(RTL_SOURCES))
+	  $(abspath $(BUILD)/results/synth/hints) "-G DECIM_MULTIPLIERS=$(DECIM_MULTIPLIERS)" $(SLOW_LIBRARIES) $(abspath $(RTL_SOURCES))
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD)/results/place/prach.def

@@ -17,14 +17,14 @@ FINAL_NETLIST ?= $(FINAL_DEF:.def=.v)
 
 .PHONY: own-checks own-checks-demo scan-shift scan-shift-demo reset-state reset-state-demo \
 	store-latency store-latency-demo final-targets final-targets-demo final-layout final-withdrawn \
-	pin-order pin-order-demo handoff-pins
+	pin-order pin-order-demo handoff-pins gate-enables gate-enables-demo
 
 .NOTPARALLEL: own-checks own-checks-demo
 
-own-checks: scan-shift reset-state store-latency final-targets final-layout final-withdrawn pin-order
+own-checks: scan-shift reset-state store-latency final-targets final-layout final-withdrawn pin-order gate-enables
 	@echo "own checks: PASS"
 
-own-checks-demo: scan-shift-demo reset-state-demo store-latency-demo final-targets-demo pin-order-demo
+own-checks-demo: scan-shift-demo reset-state-demo store-latency-demo final-targets-demo pin-order-demo gate-enables-demo
 	@echo "own checks: every demonstration failed as it should"
 
 # Cell models
@@ -163,3 +163,24 @@ pin-order-demo: $(PLATFORM_DIR)/.ready
 	  echo "pin-order-demo: FAIL the spoiled abstract passed"; exit 1; fi
 	grep '^pin order: FAIL abstract: south pin' $(CHECK_BUILD)/demo/pins/pin_order.log
 	echo "pin-order-demo: PASS the spoiled abstract failed"
+
+# Test enable of every clock gate from scan_en
+gate-enables:
+	mkdir -p $(CHECK_BUILD)/gates
+	python3 checks/gate_enables.py $(FINAL_NETLIST) 2>&1 | tee $(CHECK_BUILD)/gates/gate_enables.log
+	grep -q '^gate enables: PASS' $(CHECK_BUILD)/gates/gate_enables.log
+
+# Show the gate check failing on a netlist whose last clock gate has its
+# test enable tied low, as synthesis leaves the gates that it infers
+gate-enables-demo:
+	mkdir -p $(CHECK_BUILD)/demo/gates
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  gates = list(re.finditer(r"^\s*ICG\w+\s+\S+\s*\((.*?)\);", text, re.S | re.M)); \
+	  body = gates[-1]; changed = re.sub(r"\.SE\([^)]*\)", ".SE(1\x27b0)", body.group(0)); \
+	  assert changed != body.group(0), "no test enable found"; \
+	  open(sys.argv[2], "w").write(text[:body.start()] + changed + text[body.end():])' \
+	  $(FINAL_NETLIST) $(CHECK_BUILD)/demo/gates/tied_low.v
+	if python3 checks/gate_enables.py $(CHECK_BUILD)/demo/gates/tied_low.v > $(CHECK_BUILD)/demo/gates/gate_enables.log 2>&1; then \
+	  echo "gate-enables-demo: FAIL the spoiled netlist passed"; exit 1; fi
+	grep '^gate enables: FAIL' $(CHECK_BUILD)/demo/gates/gate_enables.log
+	echo "gate-enables-demo: PASS the spoiled netlist failed"

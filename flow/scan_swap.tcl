@@ -72,3 +72,39 @@ foreach inst $flops {
   incr swapped
 }
 puts "scan_swap: $swapped flops swapped, [expr {[llength $flops] - $swapped}] synchronizer flops kept"
+
+# Put the test enable of every clock gate on scan_en
+# Synthesis ties the test enable of the gates that it infers low, so their
+# registers would take no edge in shift. A tie cell left without a load goes.
+set gates 0
+set moved 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      dict set ties [$net getName] $net
+    }
+  }
+  $test_enable connect $scan_enable
+  incr moved
+}
+set removed 0
+dict for {name net} $ties {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan_swap: $gates clock gates, $moved test enables moved to scan_en, $removed tie cells removed"
