@@ -17,14 +17,16 @@ FINAL_NETLIST ?= $(FINAL_DEF:.def=.v)
 
 .PHONY: own-checks own-checks-demo scan-shift scan-shift-demo reset-state reset-state-demo \
 	store-latency store-latency-demo final-targets final-targets-demo final-layout final-withdrawn \
-	pin-order pin-order-demo handoff-pins gate-enables gate-enables-demo
+	pin-order pin-order-demo handoff-pins pin-table pin-table-demo final-pin-table gate-enables gate-enables-demo
 
 .NOTPARALLEL: own-checks own-checks-demo
 
-own-checks: scan-shift reset-state store-latency final-targets final-layout final-withdrawn pin-order gate-enables
+own-checks: scan-shift reset-state store-latency final-targets final-layout final-withdrawn pin-order final-pin-table \
+	gate-enables
 	@echo "own checks: PASS"
 
-own-checks-demo: scan-shift-demo reset-state-demo store-latency-demo final-targets-demo pin-order-demo gate-enables-demo
+own-checks-demo: scan-shift-demo reset-state-demo store-latency-demo final-targets-demo pin-order-demo \
+	pin-table-demo gate-enables-demo
 	@echo "own checks: every demonstration failed as it should"
 
 # Cell models
@@ -163,6 +165,53 @@ pin-order-demo: $(PLATFORM_DIR)/.ready
 	  echo "pin-order-demo: FAIL the spoiled abstract passed"; exit 1; fi
 	grep '^pin order: FAIL abstract: south pin' $(CHECK_BUILD)/demo/pins/pin_order.log
 	echo "pin-order-demo: PASS the spoiled abstract failed"
+
+# Outline, pins, layers and pin places of an abstract and a GDS against the
+# released table: $(call pin_table,LEF,GDS,FOLDER)
+pin_table = mkdir -p $3 \
+	&& python3 checks/pin_table.py --table flow/pins.csv --lef $1 --gds $2 2>&1 | tee $3/pin_table.log \
+	&& grep -q '^pin table: PASS' $3/pin_table.log
+
+# Abstract of the final layout, written by pin-order, and its GDS
+final-pin-table:
+	$(call pin_table,$(CHECK_BUILD)/pins/prach.lef,$(FINAL_GDS),$(CHECK_BUILD)/pin-table)
+
+# Hand-off abstract and GDS by default, also for make handoff
+LEF ?= $(HANDOFF)/prach.lef
+GDS ?= $(HANDOFF)/prach.gds
+
+pin-table: $(LEF) $(GDS)
+	$(call pin_table,$(LEF),$(GDS),$(CHECK_BUILD)/pin-table)
+
+# Run it after the hand-off views, beside handoff-pins
+handoff: pin-table
+
+# Show the table check failing on an abstract with report_tlast moved 1 nm
+# east, and on a GDS with the label of clk moved 0.2 um east, off its pin
+PIN_TABLE_DEMO = $(CHECK_BUILD)/demo/pin-table
+
+pin-table-demo: $(LEF) $(GDS)
+	mkdir -p $(PIN_TABLE_DEMO)
+	awk '/^  PIN report_tlast$$/ {pin = 1} \
+	  pin && $$1 == "RECT" {printf "        RECT  %.3f %s %.3f %s ;\n", $$2 + 0.001, $$3, $$4 + 0.001, $$5; pin = 0; next} \
+	  {print}' $(LEF) > $(PIN_TABLE_DEMO)/moved_pin.lef
+	test $$(diff $(LEF) $(PIN_TABLE_DEMO)/moved_pin.lef | grep -c '^>') -eq 1
+	if $(call pin_table,$(PIN_TABLE_DEMO)/moved_pin.lef,$(GDS),$(PIN_TABLE_DEMO)/abstract); then \
+	  echo "pin-table-demo: FAIL the spoiled abstract passed"; exit 1; fi
+	grep '^pin table: FAIL abstract: report_tlast has' $(PIN_TABLE_DEMO)/abstract/pin_table.log
+	! grep '^pin table: FAIL GDS' $(PIN_TABLE_DEMO)/abstract/pin_table.log
+	python3 -c 'import sys, klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  labels = [shape for shape in top.shapes(layout.find_layer(40, 2)).each() \
+	    if shape.is_text() and shape.text_string == "clk"]; \
+	  assert len(labels) == 1, "no single label clk on M4"; \
+	  labels[0].dtext = labels[0].dtext.moved(db.DVector(0.2, 0)); \
+	  layout.write(sys.argv[2])' $(GDS) $(PIN_TABLE_DEMO)/moved_label.gds
+	if $(call pin_table,$(LEF),$(PIN_TABLE_DEMO)/moved_label.gds,$(PIN_TABLE_DEMO)/gds); then \
+	  echo "pin-table-demo: FAIL the spoiled GDS passed"; exit 1; fi
+	grep '^pin table: FAIL GDS: label clk on M4' $(PIN_TABLE_DEMO)/gds/pin_table.log
+	! grep '^pin table: FAIL abstract' $(PIN_TABLE_DEMO)/gds/pin_table.log
+	echo "pin-table-demo: PASS the spoiled abstract and GDS failed"
 
 # Test enable of every clock gate from scan_en
 gate-enables:
