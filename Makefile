@@ -309,7 +309,8 @@ power-breakdown:
 	  --macro-power signoff/prach.limits.toml --csv $(POWER_RUN)/power_breakdown.csv | tee $(POWER_RUN)/power_breakdown.txt
 
 # Sign-off of the level, rebuilt from a clean build to GDS, then the
-# project's own checks of the same layout. The gate-level runs of the bench
+# project's own checks of the same layout, the known-data run on its netlist
+# and the power breakdown. The gate-level runs of the bench
 # and the DRC windows take most of the time, one core each, and the whole
 # run stayed under 20 GB at six jobs.
 SIGNOFF_JOBS ?= 12
@@ -321,8 +322,11 @@ signoff:
 	status=0; \
 	signoff run signoff/prach.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=$$?; \
 	$(MAKE) own-checks FINAL_DEF=$(BUILD)/results/final/prach.def FINAL_GDS=$(BUILD)/results/final/prach.gds || status=1; \
+	$(MAKE) known-data-netlist NETLIST=$(BUILD)/results/final/prach.v || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
 # The testbench and sign-off targets follow here.
 include tests/tests.mk
 -include checks/checks.mk
+include tests/power/power.mk

@@ -70,10 +70,12 @@ ci-function:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory bench-demo bench-edges
+	$(MAKE) --no-print-directory known-data known-data-demo
 
 ci-layout:
 	$(MAKE) --no-print-directory check-withdrawn-demo
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory timing check-withdrawn check-layout check-layout-demo
 	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory known-data-netlist NETLIST=$(BUILD)/results/synth/prach.v
 	$(MAKE) --no-print-directory early
