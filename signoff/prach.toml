@@ -14,3 +14,28 @@ build = "build/flow"
 synth = "$build/results/synth/prach.v"
 def = "$build/results/final/prach.def"
 gds = "$build/results/final/prach.gds"
+
+# Power recovery goals of release 1.3, against release 1.2 (run eco-02)
+# Release 1.2's logic power was 132.158 - 84.497 = 47.661 mW on the
+# workload, so four fifths of it is 38.128 mW. The macros' figure adds
+# each memory's specified power to its typical-only Liberty power, which
+# charges the clock pin on every edge whatever the enable does, so it is
+# recorded as an estimate and judged by the memories' access counts instead.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 38.128
+
+[[goal]]
+figure = "synth_cells"
+max = 118429
+
+[[goal]]
+figure = "cell_area_um2"
+max = 21735
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
