@@ -194,8 +194,8 @@ fixed before the ECO's sign-off run.
      - Serious
      - Only a captured occasion's capture refuses an arm, in the model and
        in the specification
-     - Scheduler unit test (refused cases); no bench run, listed in
-       :doc:`verification`
+     - Scheduler unit test (refused cases); bench run
+       ``refused_after_overrun`` outside sign-off (``make bench-edges``)
    * - E2
      - NR start 28,656, 1 repetition: slot 1's beat 0 comes 7 beats after
        the last input beat that the occasion needs. On the beat grid the
@@ -240,3 +240,87 @@ fixed before the ECO's sign-off run.
      - :doc:`control` describes the refusal and the count, and drops a
        pending occasion at the next taken arm
      - Scheduler unit test (refused cases)
+
+Release 1.3
+-----------
+
+The plan for release 1.3, register clock gating and idle memories at
+release 1.2's function and footprint (:doc:`integration`, Releases), was
+read in the same way against the requirements, the specification and the
+signed-off flow. These cases were found before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A power goal on the whole block is met by the memories' views alone.
+       Every memory view charges 1.345 pJ on each clock edge whatever
+       ``ce_in`` does, 2.975 mW a clock pin at 1,105.92 MHz and 44.6 mW
+       over the 15 clock pins. Gating the eleven 256x128 clocks removes
+       about 32 mW with no register gated, while in silicon an idle macro
+       saves only its clock pin's load, about 14 uW
+     - Serious
+     - No clock gate in front of a memory. The goal is on the logic,
+       ``power_mw - macro_power_mw``, at four fifths of release 1.2's, and
+       the memories are judged by their accesses
+     - Baseline breakdown (``runs/power-01-baseline.rst``); access counts
+       of every macro in the ``workload`` run before and after
+       (``make accesses-release-1.2``, ``make accesses``)
+   * - P2
+     - A memory behind a gate in its wrapper cannot be balanced by the
+       flow's memory clock step, which hangs a memory's clock pin on the
+       register tree beside its capture registers. Behind a wrapper gate
+       the gate's clock pin is an ordinary leaf, so the memory clock comes
+       about 125 to 135 ps after its capture registers, against +114.7 ps
+       of slack on the store read path, and the skew becomes hold on
+       about 1,740 memory input pins
+     - Serious
+     - As P1, no memory clock gate: every memory clock pin stays on the
+       free-running clock's tree
+     - Store read path (``make read-path``) and memory input hold before
+       and after, in the run record
+   * - P3
+     - Gates that synthesis infers have no path to ``scan_en``. The scan
+       swap connects the test enable of the flip-flops that it swaps only,
+       so an inferred gate's test enable stays tied low, and a group
+       behind a gate whose enable is a slot decode takes only some shift
+       edges, since that decode sees scan data. Bits are lost on every
+       chain through it
+     - Serious
+     - The scan swap puts the test enable of every clock gate on
+       ``scan_en``, and an own check fails on a gate whose test enable is
+       driven otherwise
+     - ``make gate-enables`` (fails on the synthesized netlist and on
+       ``make gate-enables-demo``); the scan shift check through all 12
+       chains on release 1.3's layout
+   * - P4
+     - The equivalence script sets nothing for inferred gates, so the
+       placed-netlist proof compares them as cells against a reference
+       without them
+     - Minor
+     - The proof takes each library gate as the enable of its flip-flops
+       (``clock_gates: as_enables``), which leaves the gated clock's pulse
+       shape to timing, as the run record says
+     - ``make equivalence`` in CI
+   * - P5
+     - A goal listed as pending gives SIGNOFF OPEN, not PASS
+     - Minor
+     - The release is done on SIGNOFF PASS with every goal met, or on
+       SIGNOFF OPEN with the power goal alone listed after three attempts
+     - The sign-off run of release 1.3
+   * - P6
+     - With the delay-line memories' enables tied high, four clock pins
+       stay busy for nothing. With their enables following the engine,
+       an idle memory's read data is unknown in the models after an edge
+       without an access
+     - Minor
+     - The delay-line memories take the engine gate's enable, and the
+       tests show that no unknown read data reaches a result
+     - ``make known-data`` on the RTL and ``make known-data-netlist`` on
+       the synthesized and final netlists

@@ -247,7 +247,8 @@ chain of the final netlist.
 Releases
 --------
 
-Two releases of the block exist, and both build from this repository.
+Three releases of the block exist. Each builds and signs off from its own
+commit, and the head builds release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -258,16 +259,22 @@ Two releases of the block exist, and both build from this repository.
      - Build and sign-off
    * - 1.1
      - The frozen RTL, placed and routed by the flow
-     - ``make gds`` builds it into ``build/flow``, ``make signoff``
-       signs it off with ``signoff/prach.toml``
+     - ``make signoff`` at commit 78a17e0 rebuilds it into ``build/flow``
+       and signs it off with ``signoff/prach.toml``
    * - 1.2
      - Release 1.1's routed layout with the refused-arm ECO: 172 gates added
-       in the scheduler's area by ``eco/refused_arm.tcl``, no register
-       added and no cell of release 1.1 moved, resized or removed
-     - ``make eco-gds`` builds it into ``build/eco`` from the release's
-       routed database, ``make eco-signoff`` rebuilds both from a clean
-       build and signs the ECO off with ``signoff/prach-eco.toml``. Both
-       releases are signed off at commit 97f2b7a
+       in the scheduler's area, no register added and no cell of release 1.1
+       moved, resized or removed
+     - ``make eco-signoff`` at commit 97f2b7a rebuilds release 1.1, applies
+       the ECO into ``build/eco`` and signs it off with
+       ``signoff/prach-eco.toml``
+   * - 1.3
+     - Release 1.2's function, placed and routed anew from ``rtl/`` with
+       clock gates on the load-enabled register groups, at release 1.2's
+       footprint
+     - ``make signoff`` at the head rebuilds it into ``build/flow`` and
+       signs it off with ``signoff/prach.toml``, which adds the power,
+       cell count and area goals of the release
 
 Release 1.2 changes one behaviour. In release 1.1, an arm of a technology
 that came while that technology's capture still ran (an occasion running
@@ -278,8 +285,34 @@ occasion counted as an overrun. Release 1.2 refuses the arm, as
 :doc:`interface` (Occasions) states: the running occasion is reported on its
 own samples, and the refused occasions count as overruns. Nothing else
 changes at the ports. The pins, the abstract, the scan chains and their
-lengths, the clock tree and the latency bounds are those of release 1.1, and
-``make eco-handoff`` writes release 1.2's views into ``build/handoff-eco``.
+lengths, the clock tree and the latency bounds are those of release 1.1.
+
+Release 1.3 keeps release 1.2's function, and every result and cycle count
+at the ports is as in release 1.2. It changes the power at the same
+footprint. Release 1.2's logic drew 47.7 mW on the ``workload`` run, 30.7 mW
+of it in the front end, whose 13,988 flip-flops were clocked in every cycle
+although its time-shared registers load at most once a beat
+(``runs/power-01-baseline.rst``). Release 1.3 puts 378 more clock gates on
+the load-enabled register groups of every unit (:doc:`specification`, Clock
+gating), and the transform's delay-line memories are accessed only while the
+engine runs. These are what changes for the SoC:
+
+* The abstract is release 1.2's: the same outline, ports, pin places, pin
+  layers and pin order. ``flow/pins.csv`` lists release 1.2's pins, and
+  ``make handoff`` and ``make own-checks`` hold the new abstract and the GDS
+  labels to it.
+* The macro places, the power grid and its feed, and the 12 scan chains with
+  their lengths are release 1.2's.
+* Every clock gate opens in scan shift through ``scan_en``, as before, so
+  the test procedure is unchanged.
+* The clock tree is new: the insertion delay and the spread at the
+  registers are given in the run record, and the port budgets follow the
+  tree as before.
+* The power on the workload and the memories' access counts are in the
+  README. The memory figures of ``power_mw`` are typical-only estimates that
+  do not depend on accesses, so the memories' saving shows in their access
+  counts (3,735,195 accesses of the 14 memories in release 1.2's
+  ``workload`` run, 727,032 in release 1.3's), not in ``power_mw``.
 
 Known limits
 ------------
@@ -291,10 +324,10 @@ Known limits
   subframe, or with an NR occasion that starts at beat 30,712 - 2,048 R or
   later and an NR occasion in the next slot. Release 1.2 does not have this
   limit.
-* Both releases: an occasion that has not started by the next arm of its
+* Every release: an occasion that has not started by the next arm of its
   technology that is taken is dropped without a count, so keep every
   occasion's start within its subframe or slot.
-* Release 1.2: an NR arm whose beat 0 comes 7 beats after the last input
+* Releases 1.2 and 1.3: an NR arm whose beat 0 comes 7 beats after the last input
   beat that the running occasion needs is taken with beats on their grid,
   but can be refused when beats arrive far off it. Either outcome is
   defined.
@@ -318,7 +351,8 @@ Hand-off views
 ``make handoff`` builds every view from the routed layout of
 ``build/flow`` into ``build/handoff/`` (set ``BUILD`` and ``HANDOFF`` for
 other folders), then holds the abstract's south pins and the GDS labels to
-the fabric's order. ``make gds`` builds the layout and the GDS alone, into
+the fabric's order, and the abstract and the GDS pins to release 1.2's
+table. ``make gds`` builds the layout and the GDS alone, into
 ``build/flow/results/final/``. Nothing built is committed. Use the views as
 follows:
 

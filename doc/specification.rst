@@ -319,21 +319,32 @@ arrival.
 Clock gating
 ------------
 
-Register groups that are idle for long stretches, or that load rarely, are
-behind coarse clock gates. Every gate is a ``prach_clock_gate`` (an ASAP7
-ICG cell) whose test enable is ``scan_en``, so in scan shift every gated
-register is clocked. The SRAM macros keep the free-running ``clk``. A gate's
-enable comes from flip-flops or a small function of them, so the gating
-check is a full-cycle path. Each enable is high in every cycle in which a
-register behind the gate must change, and in reset wherever a register
-behind the gate has a reset value. No gate changes a result or a cycle
-count at the ports.
+Registers that are idle for long stretches, or that load rarely, are behind
+clock gates. Every gate is an ASAP7 ICG cell (``ICGx1_ASAP7_75t_L``) whose
+test enable is ``scan_en``, so in scan shift every gated register is
+clocked. A gate's enable comes from flip-flops or a small function of them,
+so the gating check is a full-cycle path. Each enable is high in every cycle
+in which a register behind the gate must change, and in reset wherever a
+register behind the gate has a reset value. No gate changes a result or a
+cycle count at the ports.
+
+There are two kinds of gate. The twelve coarse gates below are instantiated
+in the RTL (``prach_clock_gate``) and stop whole pipelines while they are
+idle. Below them, and in the units that have no coarse gate, synthesis puts
+a gate on every group of 8 to 64 register bits that share a load enable,
+and the gate is placed beside its registers. On release 1.3's netlist these
+fine gates are 378, for 18,679 bits. They stop the front end's time-shared
+registers, which load at most once a beat: the decimator's accumulator rings
+(the stage-2 ring shifts in 4 of the 36 cycles of a beat), the
+interpolator's input windows and the mixer's beat queue, one channel at a
+time. Synthesis leaves their test enables tied low, and the scan swap after
+the floorplan connects every gate's test enable to ``scan_en``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
 
-   * - Gate
+   * - Coarse gate
      - Registers behind it
      - Enable
    * - ``prach_transform`` engine
@@ -374,17 +385,30 @@ count at the ports.
      - ``clk``-side status word
      - A status word being sampled
 
-The unit chapters give each gate's derivation. The control state of every
-unit, the front end, the store read path and the report port stay on the
-free clock.
+The unit chapters give each coarse gate's derivation. Registers that load
+in every cycle, such as the multiplier pipelines, the store read path and
+most control state, stay on the free clock, and so does the ingress beat
+register, whose enable is the sample port's handshake and comes too late
+for a gate.
+
+The SRAM macros also stay on the free-running ``clk``, and no gate stands
+in front of one. A macro's enable already stops an access, a gate would
+need its own balancing against the capture registers, and the macros'
+typical-only views charge the clock pin on every edge whatever the enable
+does, so a gate would show a saving there that the silicon does not have
+(:doc:`design_review`, P1 and P2). The transform's three delay-line memories
+take the engine gate's enable as their memory enable, so that they are
+accessed on exactly the edges that the pipeline's registers take. An idle
+memory's read data is unknown until its next access, which comes before
+any captured word reaches a valid point.
 
 Test
 ----
 
 Every flip-flop except the synchronizers is a scan flip-flop on one of 12
 chains. No chain mixes clock domains, so no lockup latch is needed, and no
-chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG cells
-with their test enable on ``scan_en``. The scan ports are in the RTL with
+chain ends on a synchronizer's first stage. Every clock gate, coarse or
+fine, has its test enable on ``scan_en``. The scan ports are in the RTL with
 their outputs tied low, and the chains are stitched by location after the
 first global placement.
 
@@ -425,6 +449,12 @@ polarity. The front end (about 40,000 cells at 6 lanes), the transform
 engine (about 28,000) and the detector (about 17,000) are the largest
 units.
 
+From release 1.3 on, the clock gates that synthesis infers take the place
+of the enable multiplexers of the registers behind them, and the same RTL
+synthesizes to 101,467 cells (30,794 flip-flops and 390 clock gates). The
+goals of release 1.3 hold the count at or below release 1.2's 118,429 and
+the placed cell area at or below its 21,735 um2.
+
 RTL freeze
 ----------
 
@@ -435,3 +465,11 @@ to 118,511 cells (30,794 flip-flops) and 34,650 um2 with macros, and the
 outline of the floorplan section follows from it. Every later RTL change
 names its reason, a report, a review row or a failing test, in its commit
 and in the run record that it changes.
+
+Release 1.3 changes the frozen RTL in two places, each for a stated reason.
+The scheduler takes release 1.2's refused-arm rule, which that release
+applied as an ECO (:doc:`integration`, Releases). The transform's
+delay-line memories take the engine gate's enable, because release 1.2's
+power report shows them accessed in every cycle while the engine is idle
+(``runs/power-01-baseline.rst``). The clock gates that synthesis infers
+change the netlist, not the RTL. The outline stays as frozen.

@@ -29,7 +29,8 @@ its own variables before the first clock edge, so it does not depend on
 initial values. The bench also runs in the team's simulator, in four states
 and from a random two-state start, whose command lines are in ``tools/``.
 
-Sign-off runs these entries, all from the repository root:
+The sign-off bench is the ten entries of ``design.json``, all run on
+``rtl/`` from the repository root:
 
 .. list-table::
    :header-rows: 1
@@ -53,22 +54,43 @@ Sign-off runs these entries, all from the repository root:
      - Random
    * - ``+test=registers +verilator+rand+reset+2 +verilator+seed+8``
      - Random
-   * - ``+test=refused_nr`` (release 1.2)
+   * - ``+test=refused_nr``
      - Zero
-   * - ``+test=refused_lte`` (release 1.2)
+   * - ``+test=refused_lte``
      - Zero
 
-The last two runs test the refused arm of release 1.2. The ECO's design
-file ``eco/design.json`` lists them, with the patched scheduler, and the
-release's ``design.json`` does not. ``make eco-bench`` runs the ECO's
-bench.
+The first eight are release 1.1's bench. Release 1.2 added ``refused_nr``
+and ``refused_lte``, which test the refused arm. The rule now stands in
+``rtl/prach_scheduler.sv``, and the scheduler's unit test, with its refused
+cases, runs in ``make unit``.
 
-Five more runs of release 1.2 stand outside sign-off, because the bench's
-runs must stay short together. ``make eco-bench-edges`` runs them on the
-patched copies through a scratch configuration: ``refused_lte_edge``,
-``taken_lte_edge``, ``refused_nr_edge``, ``taken_nr_edge`` and
-``refused_after_overrun``. ``make eco-bench-demo`` runs every refused case
-on release 1.1's RTL, where each must fail. CI runs both targets.
+Runs outside sign-off
+---------------------
+
+Five more runs test the refusal thresholds. They stay outside the sign-off
+bench because its runs must stay short together (see Known gaps).
+``make bench-edges`` runs them on ``rtl/`` through a scratch configuration
+in ``build/ci/edges``: ``refused_lte_edge``, ``taken_lte_edge``,
+``refused_nr_edge``, ``taken_nr_edge`` and ``refused_after_overrun``.
+
+``make bench-demo`` shows that the refused runs can fail. It copies the
+scheduler to ``build/ci/demo``, applies the deliberate fault
+``tests/faults/refused_arm_taken.patch``, which takes an arm while the
+technology's capture still runs as release 1.1 did, and runs the five
+refused runs on it (``refused_nr``, ``refused_lte``, ``refused_lte_edge``,
+``refused_nr_edge`` and ``refused_after_overrun``). The target passes only
+when every one of them fails. CI runs both targets.
+
+Release 1.2 was an ECO, so its bench, demonstration and unit test ran on
+patched copies of the RTL (``make eco-bench``, ``eco-bench-demo`` and
+``eco-unit``). You find them with the patches in ``eco/`` at commit
+97f2b7a, where ``make eco-signoff`` rebuilds release 1.2. The threshold
+runs came after that commit, and ``make eco-bench-edges`` ran them on the
+patched copies up to commit e0e29fd. At the head every run uses ``rtl/``,
+and the ECO's targets and patches are gone.
+
+Cases
+-----
 
 The cases are generated, and you regenerate them after a change to the
 model or to a case with::
@@ -287,7 +309,7 @@ Runs
        after slot 1's strobe, before any header is formed, and the first
        header of the running occasion has OVERRUNS 3. Its packets are
        checked against the model
-     - ECO
+     - E5
      - Refused arm (NR)
    * - ``refused_lte``
      - An LTE occasion from ``LTE_START`` 6,168 runs 24 beats into
@@ -295,29 +317,29 @@ Runs
        ``LTE_OVERRUNS`` reads 1 40 beats after its strobe. NR's slot 1 arms
        at the same beat and must report normally. The LTE headers count
        the refused occasion in root 0
-     - ECO
+     - E5
      - Refused arm (LTE), the other technology's arm
    * - ``refused_lte_edge``, ``taken_lte_edge``
      - One LTE root from ``LTE_START`` 6,120 and 6,119, subframes 0 and 1
        armed. At 6,120 subframe 1's arm is refused, ``LTE_OVERRUNS`` reads
        1 40 beats after its strobe and the header has OVERRUNS 1. At 6,119
        it is taken, the counter reads 0, and the occasion's report must
-       still be its own. Not in the sign-off bench
-     - ECO
+       still be its own. Run by ``make bench-edges``
+     - E6
      - Refusal threshold (LTE)
    * - ``refused_nr_edge``, ``taken_nr_edge``
      - One NR root, 12 repetitions, from ``NR_START`` 6,136 and 6,135,
-       slots 0 and 1 armed, with the same checks on ``NR_OVERRUNS``. Not in
-       the sign-off bench
-     - ECO
+       slots 0 and 1 armed, with the same checks on ``NR_OVERRUNS``. Run by
+       ``make bench-edges``
+     - E6
      - Refusal threshold (NR)
    * - ``refused_after_overrun``
      - NR, one repetition, two occasions 2,048 beats apart from
        ``NR_START`` 28,664, slots 0 and 1 armed. Occasion 1 overruns 8
        beats before slot 1's beat 0, where occasion 0's capture still runs,
        so slot 1's arm is refused for both its occasions. ``NR_OVERRUNS``
-       reads 3 and the header has OVERRUNS 3. Not in the sign-off bench
-     - ECO
+       reads 3 and the header has OVERRUNS 3. Run by ``make bench-edges``
+     - E1
      - Refused arm after an overrun
 
 Figures
@@ -348,6 +370,166 @@ occasion's last sample finds the accumulator held, because the job holds it
 for at least the 2,048 + 8 x 2,048 engine cycles of its passes, and the
 overrun comes before the first header of that job. An occasion that starts
 700 beats after the previous one on an idle engine is captured.
+
+Power of the workload
+---------------------
+
+The sign-off power check takes its activity from the ``workload`` run.
+Release 1.3's goals in ``signoff/prach.toml`` hold the logic power,
+``power_mw - macro_power_mw``, to at most 38.128 mW, four fifths of
+release 1.2's 47.661 mW (run eco-02). The memories' figure adds each
+macro's specified power to its typical-only Liberty power, which charges
+the clock pin on every edge whatever the memory enable does. It is
+therefore an estimate, and the memories are judged by their access counts
+instead.
+
+``make power-breakdown`` splits a sign-off run's power by class (clock
+tree, clock gates, sequential, combinational and macros), by unit and by
+macro, and counts the flip-flops behind clock gates. It reads the power
+check's per-instance table and report of the run in ``POWER_RUN``
+(``build/flow/signoff`` by default) with the final netlist, and writes
+``power_breakdown.txt`` and ``power_breakdown.csv`` into the same folder.
+It is a report and holds no limit.
+``flow/power_breakdown.py`` fails only when its input is wrong: a cut or
+unreadable table, an instance missing from the netlist, or class sums more
+than 1% off the sign-off report. ``make signoff`` runs it last. Release
+1.2's breakdown is ``runs/power-01-baseline.rst``, and release 1.3's goes
+into ``runs/power-02``.
+
+Memory accesses
+---------------
+
+The transform's three delay-line macros (``fakeram_256x64``,
+``fakeram7_128x64`` and ``fakeregfile_64x64``) take the engine gate's
+enable, ``engine_enable``, as their memory enable. They are accessed only
+on the edges that the engine's pipeline takes, where release 1.2 accessed
+them in every cycle.
+
+``tests/power/access_monitor.sv`` is bound to the four macro models and to
+``prach``. At each rising edge of its clock it counts the cycles in which a
+macro is accessed, with the reads and the writes, and at the end of the run
+it prints one line for each of the 14 instances and the number of ``clk``
+cycles. A single-port access that does not write counts as a read. The
+register file's read and write enables are counted apart, and its accessed
+cycles are those with either enable high. Both targets run the ``workload``
+case in the simulator, in four states, and write their table into
+``build/power-tests/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - RTL
+     - Table
+   * - ``make accesses``
+     - The working tree
+     - ``accesses.txt``
+   * - ``make accesses-release-1.2``
+     - Commit 97f2b7a with its ``eco/prach_scheduler.patch``, both taken
+       with ``git show``, so the working tree does not matter
+     - ``accesses-release-1.2.txt``
+
+The ``workload`` run lasts 1,162,637 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Release 1.2
+     - Release 1.3 RTL
+   * - Each delay-line macro
+     - 1,162,633
+     - 159,912
+   * - All 14 macros
+     - 3,735,195
+     - 727,032
+
+The other eleven macros are accessed as before.
+
+Known read data
+---------------
+
+The macro models in ``macros/`` give unknown read data after an edge
+without an access, so a delay line that has been idle can hand an unknown
+word to its capture register (``held_word``). The known-data checker shows
+that no such word reaches a result. ``tests/power/known_ports.sv`` is bound
+to ``prach`` and works on the RTL and on netlists.
+``tests/power/known_transform.sv`` is bound to ``prach_transform`` and
+``prach_transform_delay_memory``, so it works on the RTL only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Report port
+     - While ``report_tvalid`` is high, ``report_tdata`` and
+       ``report_tlast`` are known
+   * - Transform output
+     - Out of reset, ``transform_out_valid`` is known, and while it is high
+       ``transform_out_data`` is known
+   * - Delay-line captures (counted)
+     - Each unknown word that a delay line's capture register takes, split
+       into words read after an edge without a read (idle) and words that
+       were stored unknown
+
+The targets below run the bench with the checker and fail without ``BENCH
+PASS`` or on any failed check. They write their logs and a summary table
+into ``build/power-tests/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Target
+     - Design and cases
+     - Run by
+   * - ``make known-data``
+     - The RTL in four states, both checks, in every locked case that has a
+       transform frame after the engine's gate has closed: ``workload``,
+       ``backpressure``, ``fullscale``, ``overrun``, ``preempt``,
+       ``refused_lte``, ``resets`` and ``spacing``
+     - CI
+   * - ``make known-data-demo``
+     - ``overrun`` on the RTL with ``+keep_going``, once with a register
+       file model that reads word 5 as unknown (the transform check must
+       fail) and once with a report register that loads bit 0 unknown (the
+       port check must fail)
+     - CI
+   * - ``make known-data-netlist NETLIST=FILE``
+     - A netlist with the kit's cell models and the macro models, the port
+       check, in ``overrun`` (set ``KNOWN_DATA_NETLIST_CASES`` for
+       others). Flops start from random values
+     - CI on the synthesized netlist, ``make signoff`` on the final one
+   * - ``make known-data-netlist-demo NETLIST=FILE``
+     - A copy of the netlist whose ``report_tdata[0]`` flop has an unknown D
+       input, which the port check must report
+     - By hand
+
+Each demonstration also fails when its edit did not change the input.
+
+The engine's gate closes 1,100 engine cycles after a job's last input
+point. A job's input normally takes an even number of cycles, so the gate
+closes with the delay lines on a read cycle, and the first edge after it
+opens again reads the macro before anything is captured. Only ``preempt``
+captures an idle word. There a job's input pauses with the gate open for
+803 cycles around the NR preemption, so the gate closes on a write cycle,
+and the next frame captures one idle word in each of the three delay lines.
+No unknown value reaches a valid transform output or report beat in any of
+the eight runs. ``known-data`` fails when no run captures an idle word, or
+when a run has no frame after a closed gate, so a change that hides the
+case also fails it.
+
+``overrun`` is the shortest case in which the engine goes idle and starts
+again, so it is the netlist run. The netlist must be synthesized at
+``DECIM_MULTIPLIERS`` = 6, the setting of the RTL and the cases. The
+summary also fails when a delay-line macro is accessed in every cycle, so
+the run is known to contain idle read data. The run on release 1.3's
+synthesized netlist passed, and the run on its final netlist is part of
+its sign-off run (``runs/power-02``). The netlist's flops start from
+random values (``CHECK_RANDOM_START`` in ``tools/checks.mk``), because a
+four-state start does not get through the commit crossing (see Known
+gaps).
 
 Surviving mutants
 -----------------
@@ -459,26 +641,40 @@ Known gaps
   are not tested. The interface specification does not say whether an
   occasion that starts while the overrun occasion before it is still being
   received is captured, so a run cannot know which packets to expect.
-* Release 1.1 took an arm that came while its technology's capture still
-  ran, so the running occasion's capture took the next occasion's samples.
-  ``make eco-bench-demo`` shows every refused run failing there. Release
-  1.2 refuses such an arm, and these runs pass.
 * The refused arm's thresholds are tested at a ratio of 1.0 and with
   beats on their grid only, and outside the sign-off bench, so mutants and
-  gate-level runs do not use them. The taken runs pass on release 1.1 too,
-  and would fail only on a refusal one beat early, which no run has shown.
-  The one case that beat jitter can change (an NR beat 0 seven beats after
-  the last input beat that the occasion needs) has no run.
+  gate-level runs do not use them. The taken runs pass on release 1.1's
+  scheduler too. They would fail only on a refusal one beat early, and no
+  such fault has been run. The one case that beat jitter can change (an NR
+  beat 0 seven beats after the last input beat that the occasion needs)
+  has no run.
 * A refused slot whose ``NR_REPEAT.OCCASIONS`` is 0 or 7, outside the
   specified range, is not tested.
-* The bench's runs take 51 to 64 s in all on this machine (51 s in run
-  eco-02), against the 40 s that the design file gives: 43 to 50 s for the
-  release's eight runs, and 5 to 8 s for each refused run. Each refused run
-  is as long as its case needs: it must pass the next subframe's beat 0,
-  about 31,000 beats in, and then wait for the running occasion's report
-  (``refused_nr`` ends 247 beats after its occasion's last sample, at beat
-  35,122). The five further runs of release 1.2 stay outside the sign-off
-  bench for this reason.
+* The design file gives the bench's runs 40 s together. Release 1.2's ten
+  took 51 s in run eco-02, and 51 to 64 s on a loaded machine: 43 to 50 s
+  for release 1.1's eight runs, and 5 to 8 s for each refused run. Each
+  refused run is as long as its case needs. It must pass the next
+  subframe's beat 0, about 31,000 beats in, and then wait for the running
+  occasion's report (``refused_nr`` ends 247 beats after its occasion's
+  last sample, at beat 35,122). The five threshold runs stay outside the
+  sign-off bench for this reason. Release 1.3's clock gates and memory
+  enables must not lengthen the runs, and its figure comes from its
+  sign-off run (``runs/power-02``).
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.
+* The known-data runs on netlists start from random flop values. A probe
+  found that from a four-state start the cells cannot resolve the ``clk``
+  side of the commit crossing, which samples the request before the
+  ``reg_clk`` reset has reached it. ``CONFIG_VALID`` and ``COMMIT_BUSY``
+  then stay unknown until the next ``clk`` reset, and ``STATUS`` reads
+  unknown from the first read on. A real start is two-state, and 90 runs of
+  ``registers`` on the RTL from random two-state starts passed. No formal
+  argument shows that every start state clears the crossing, and each
+  netlist run tries one.
+* The placed-netlist equivalence proof takes each library clock gate as the
+  enable of its flip-flops (the setting is in ``tools/README.rst``,
+  Equivalence). It covers the gates' function but not the gated clock's
+  pulse shape. Glitches at a gate and the setup and hold of its enable are
+  left to the timing checks, which time every gate's enable at SS and FF in
+  both modes.
