@@ -2,8 +2,11 @@ include = ["signoff/prach.limits.toml", "signoff/prach.common.toml"]
 design = "design.json"
 
 # The gate-level run of the reset test on the final netlist, with its tree
-# and hold buffers, takes over the 20 minutes of the default time-out
-patience = 2
+# and hold buffers, took 36 minutes on release 1.1's layout. With 390 gated
+# clocks the simulator runs the final netlist about 1.5 times slower, and in
+# run power-02 that run had no verdict within the time-out that patience 2
+# gave (20 minutes), so the time-outs are four times as long
+patience = 8
 
 # Build folder of the layout: make signoff uses build/flow, trials name
 # their own with -D build=...
