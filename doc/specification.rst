@@ -450,10 +450,10 @@ engine (about 28,000) and the detector (about 17,000) are the largest
 units.
 
 From release 1.3 on, the clock gates that synthesis infers take the place
-of the enable multiplexers of the registers behind them, and the same RTL
-synthesizes to 101,467 cells (30,794 flip-flops and 390 clock gates). The
-goals of release 1.3 hold the count at or below release 1.2's 118,429 and
-the placed cell area at or below its 21,735 um2.
+of the enable multiplexers of the registers behind them, and the RTL
+synthesizes to 101,256 cells by the sign-off count (30,794 flip-flops and
+390 clock gates). The goals of release 1.3 hold the count at or below
+release 1.2's 118,429 and the placed cell area at or below its 21,735 um2.
 
 RTL freeze
 ----------
