@@ -170,9 +170,11 @@ and supply wires to M9.
    * - Utilization
      - Area of cells, taps and macros over the core area, without filler
        and decap cells, reported. RTL freeze fixed the outline for 53% of
-       the placed design, and the placed-layout check holds placement to 53%
-       within 2 points. The clock tree and the hold buffers come on top, so
-       the final figure is reported and not held to 53%.
+       the placed design, and the placed-layout check fails a placement
+       that fills more than 55%. Later releases keep the frozen outline and
+       may fill less of it (release 1.3's placement takes 49.6%). The clock
+       tree and the hold buffers come on top, so the final figure is
+       reported and not held to 53%.
    * - Outline
      - Die width and height equal to the frozen outline of
        ``flow/outline.mk``, and width over height within 1% of 1.6, so the

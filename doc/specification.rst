@@ -250,7 +250,10 @@ the port buffers and the placement repair. At 53% that needs a core of
 1.6 to 1, the core is 340.416 um by 211.140 um (782 rows, 71,875 um2, 53.05%
 of it used) and the die is 344.736 um by 215.460 um, so ``die_area_um2`` is
 74,277. ``flow/outline.mk`` holds these figures, and the clock tree and hold
-buffers raise the final utilization above 53%.
+buffers raise the final utilization above 53%. Release 1.3 keeps this
+outline. Its clock gates replace the enable multiplexers, so its placed
+design takes 49.6% of the core and its final layout 50.8%, and the placed
+layout check fails only a design that fills more than 55%.
 
 .. code-block:: text
 

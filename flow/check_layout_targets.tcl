@@ -66,15 +66,18 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-# The outline holds the placed design at 53%, and the tree and hold buffers
-# come on top after placement, so only a placed layout is held to it.
+# The outline was sized at RTL freeze for the placed design at 53%, and the
+# tree and hold buffers come on top after placement, so only a placed layout
+# is held to it. The outline stays frozen for later releases, whose placed
+# design may take less of it (release 1.3's gates replace the enable
+# multiplexers), so only a design that overfills it fails.
 set utilization [expr {$area / ($core_width * $core_height)}]
 if {[info exists ::env(CHECK_FINAL)]} {
   pass [format "utilization %.1f%% after the tree and routing" [expr {100 * $utilization}]]
-} elseif {abs($utilization - 0.53) > 0.02} {
-  fail [format "utilization %.1f%%, not within 2 points of 53%%" [expr {100 * $utilization}]]
+} elseif {$utilization > 0.55} {
+  fail [format "utilization %.1f%%, more than 2 points over the 53%% that sized the frozen outline" [expr {100 * $utilization}]]
 } else {
-  pass [format "utilization %.1f%%" [expr {100 * $utilization}]]
+  pass [format "utilization %.1f%% of the outline frozen for 53%%" [expr {100 * $utilization}]]
 }
 
 # Macros: the north row in facing pairs, the profile at its east end, the
