@@ -48,7 +48,12 @@ where release 1.2's power went), [runs/eco-02-reference.rst](runs/eco-02-referen
 (release 1.1), and the figures of release 1.3's run power-02 stand in
 `runs/signoff.csv`. Run power-02 ran without a lock folder beside the
 checkout, so `lock` had nothing to compare. Commits after 251181f add
-documents, the layout pictures and the run's figures only. `tb/pending`
+documents, the layout pictures, the run's figures and one fix to CI's
+placed-layout check (commit 8ecddd2), which had held the placement to 53%
+utilization from below, where release 1.3's takes 49.6% of the frozen
+outline. A CI trial, `.ci/run` on a clean checkout of 8ecddd2 with an empty
+home, passed in 29 minutes on a machine that was running a sign-off beside
+it (placed slack -77.6 ps, equivalence EQUIVALENT in 131 s). `tb/pending`
 is empty.
 
 ## Targets and results
