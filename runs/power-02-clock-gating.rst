@@ -370,5 +370,31 @@ clean clone of 8ecddd2 passed in 29 minutes, beside a sign-off run::
    known-data-demo: PASS both spoiled inputs failed
    ci: every step passed
 
-Run power-03, the sign-off at commit 251181f, was running when this record
-was written.
+Run power-03
+------------
+
+Run power-03 is ``make signoff THREADS=8 SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record`` from a clean clone of commit 251181f, without a
+lock folder beside it. Its final DEF is byte for byte power-02's, and so are
+its figures in ``runs/signoff.csv``. The reset run on the final netlist took
+3,248 s (54 minutes) and passed::
+
+   PASS  bench        14 of 14 items passed, 164 s
+           note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   PASS  rtl          7 of 7 items passed, 3315 s
+           note: not a full proof: 1608 of 94296 compare points rest on 20000 random cycles
+   PASS  power        4 of 4 items passed, 5795 s
+   PASS  drc          3 of 3 items passed, 8903 s
+   PASS  mutants      2 of 2 items passed, 9169 s
+   PASS  gatesim      20 of 20 items passed, 9562 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS prach: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   scan shift: PASS 12 chains
+   pin table: PASS
+   gate enables: PASS all 390 test enables come from scan_en
+   own checks: PASS
+   known data: PASS 1 runs
+
+Release 1.3 is signed off at commit 251181f. The DRC deck ran on 154 of the
+die's 770 windows, and the hold slack at FF (+1.48 ps) stays thin; both are
+listed in the README.

@@ -44,3 +44,4 @@ eco-02,release 1.2 RTL (refused arm),make eco-signoff from a clean checkout of c
 rel-13,frozen RTL (DECIM_MULTIPLIERS 6),make signoff from a clean checkout of commit 97f2b7a (SIGNOFF PASS; own checks PASS; final DEF identical to flow-09),+20.0 (SS func),0.0,+3.4 (FF shift),,0 router; 0 DRC,38689 (53.8%),runs/eco-02-reference.rst
 power-02a,release 1.3 RTL (clock gates inferred on groups of 8 to 64 bits; delay lines enabled by the engine),make gds on the working tree; signoff slack clocks electrical (PASS) and power (logic 32.259 mW),+16.0 (SS func),0.0,+1.48 (FF),,not run,36534 (50.83%),runs/power-02-clock-gating.rst
 power-02,release 1.3 RTL (clock gates inferred on groups of 8 to 64 bits; delay lines enabled by the engine),make signoff from a clean checkout of commit 034741a (SIGNOFF FAIL on gatesim alone: the final netlist's reset run had no verdict in 20 minutes; own checks PASS),+16.0 (SS func),0.0,+1.48 (FF),,0 router; 0 DRC,36534 (50.83%),runs/power-02-clock-gating.rst
+power-03,release 1.3 RTL (clock gates inferred on groups of 8 to 64 bits; delay lines enabled by the engine),make signoff from a clean checkout of commit 251181f with patience 8 (SIGNOFF PASS; own checks PASS; final DEF identical to power-02),+16.0 (SS func),0.0,+1.48 (FF),,0 router; 0 DRC,36534 (50.83%),runs/power-02-clock-gating.rst

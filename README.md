@@ -33,7 +33,7 @@ give each release's changes and limits.
 
 | Release | Commit | Build | Sign-off |
 |---|---|---|---|
-| 1.3 | 251181f | `make signoff` at the commit: synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the release's power, cell and area goals | run power-02: `make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit 034741a: SIGNOFF FAIL on `gatesim` alone (the final netlist's reset run had no verdict within its 20-minute time-out), 26 passed, every goal met, own checks PASS; `rtl` noted that 1,608 of 94,296 compare points rest on 20,000 random cycles. Commit 251181f lengthens the time-outs, and run power-03 repeats the sign-off |
+| 1.3 | 251181f | `make signoff` at the commit: synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the release's power, cell and area goals | run power-02: `make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit 034741a: SIGNOFF FAIL on `gatesim` alone (the final netlist's reset run had no verdict within its 20-minute time-out), 26 passed, every goal met, own checks PASS; `rtl` noted that 1,608 of 94,296 compare points rest on 20,000 random cycles. Commit 251181f lengthens the time-outs; run power-03: `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` from a clean checkout of commit 251181f: SIGNOFF PASS (27 passed, 7 with nothing to judge), every goal met, own checks PASS; `rtl` noted that 1,608 of 94,296 compare points rest on 20,000 random cycles |
 | 1.2 | 97f2b7a | `make eco-signoff` at the commit: release 1.1's routed layout with 172 gates added by the ECO script | run eco-02 from a clean checkout of the commit, `signoff/prach-eco.toml`: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS; `rtl` noted that 1,591 of 94,296 compare points rest on 20,000 random cycles |
 | 1.1 | 78a17e0 | `make signoff` at the commit (layout of commit cdca9fc) | run flow-09: SIGNOFF PASS, own checks PASS, `--release` PASS; run rel-13 at commit 97f2b7a, `make signoff`: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS, final DEF identical to flow-09's; `rtl` noted that 1,604 of 94,296 compare points rest on 20,000 random cycles |
 
@@ -45,9 +45,9 @@ The records are [runs/power-02-clock-gating.rst](runs/power-02-clock-gating.rst)
 (release 1.3, with [runs/power-01-baseline.rst](runs/power-01-baseline.rst),
 where release 1.2's power went), [runs/eco-02-reference.rst](runs/eco-02-reference.rst)
 (release 1.2) and [runs/flow-09-register-file.rst](runs/flow-09-register-file.rst)
-(release 1.1), and the figures of release 1.3's run power-02 stand in
-`runs/signoff.csv`. Run power-02 ran without a lock folder beside the
-checkout, so `lock` had nothing to compare. Commits after 251181f add
+(release 1.1), and the figures of release 1.3's run power-03 stand in
+`runs/signoff.csv`. Runs power-02 and power-03 ran without a lock folder
+beside the checkout, so `lock` had nothing to compare. Commits after 251181f add
 documents, the layout pictures, the run's figures and one fix to CI's
 placed-layout check (commit 8ecddd2), which had held the placement to 53%
 utilization from below, where release 1.3's takes 49.6% of the frozen
@@ -65,7 +65,7 @@ time-outs), and power-02a the trial layout of the same content. Release 1.1's
 figures are in its record and, for timing and layout, equal release 1.2's
 but where the ECO touched them. Run records are in [runs/](runs/).
 
-| Target | Specification | Release 1.2 (eco-02) | Release 1.3 (power-02) |
+| Target | Specification | Release 1.2 (eco-02) | Release 1.3 (power-02, power-03) |
 |---|---|---|---|
 | Clock `clk` | 1,105.92 MHz (904.22 ps), SS 0.63 V 100 C, 27 ps setup uncertainty, 5% OCV | worst setup slack +19.6 ps routed (func, SS) | +16.0 ps routed (func, SS), in the interpolator's result; placed with ideal clocks -77.6 ps (8.6% of the period, trial power-02a) |
 | Hold | 8 ps uncertainty, FF too | +3.55 ps (shift, FF), on a scan link | +1.48 ps (FF, both modes), from `scan_in[11]` into the first flop of the `reg_clk` reset synchronizer |
@@ -87,12 +87,14 @@ but where the ECO touched them. Run records are in [runs/](runs/).
 | Static IR drop | at most 3% per rail | `VDD` 2.52% and `VSS` 1.11% | `VDD` 2.52% (17.6 mV) and `VSS` 1.11%, at the register file |
 | Port buffers | a buffer at every port | every port buffered | every port buffered |
 | DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 windows), 0 router markers, routing and LVS pass | DRC passes (154 windows), 0 router markers, routing and LVS pass |
-| Bench, coverage, mutants | 90% lines and branches | 10 runs pass on the RTL (51 s) and 20 on the netlists; 99.3% lines and 98.1% branches; 27 of 30 mutants caught and 1 proved equivalent, 18 of 20 | 10 runs pass on the RTL (58 s in power-02) and 39 of 40 on the netlists (the reset run on the final netlist timed out); 99.3% lines and 98.1% branches; 27 of 30 caught and 1 proved equivalent, 18 of 20 |
+| Bench, coverage, mutants | 90% lines and branches | 10 runs pass on the RTL (51 s) and 20 on the netlists; 99.3% lines and 98.1% branches; 27 of 30 mutants caught and 1 proved equivalent, 18 of 20 | 10 runs pass on the RTL (49 s in power-03, 58 s in power-02) and 20 of 20 on the netlists in power-03; 99.3% lines and 98.1% branches; 27 of 30 caught and 1 proved equivalent, 18 of 20 |
 | Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | `equiv` and `rtl` pass; the project's check EQUIVALENT | `equiv` passes (every next state proved) and `rtl` passes; the project's check of the placed netlist EQUIVALENT in 74 s, with each clock gate taken as its registers' enable |
 
 ## State
 
-Release 1.3 is not signed off yet: run power-02 at commit 034741a passed every check and goal but `gatesim`, whose reset run on the final netlist timed out, and run power-03 at commit 251181f repeats it with longer time-outs. Release 1.2 is
+Release 1.3 is signed off at commit 251181f (run power-03). Run power-02 at
+commit 034741a had passed every check and goal but `gatesim`, whose reset
+run on the final netlist timed out. Release 1.2 is
 signed off at commit 97f2b7a (run eco-02), and release 1.1 at commit
 cdca9fc (run flow-09) and again at 97f2b7a (run rel-13). The RTL changed
 after its freeze (specification, RTL freeze) in two places for release 1.3,
@@ -162,8 +164,8 @@ Open:
   machine proof. A fifth (23) is proved equivalent by the sign-off's
   mutant check, but survives in CI, where the same proof can run out of its
   CPU limit on a loaded machine.
-- The bench's ten sign-off runs take 58 s in all in power-02 (51 s in
-  eco-02), over the 40 s that keeps gate simulation and mutants quick. The
+- The bench's ten sign-off runs take 49 s in all in power-03 and 58 s in
+  power-02 (51 s in eco-02), over the 40 s that keeps gate simulation and mutants quick. The
   gates did not lengthen the RTL runs; the two refused runs are as long as
   their cases need, so five further runs stand outside sign-off.
 - The refusal thresholds are tested at a ratio of 1.0 with beats on their
