@@ -10,7 +10,7 @@ occasion's output grid. The two technologies share the hardware but never
 their data, so you can treat LTE and NR as two independent chains.
 
 Every unit runs on ``clk`` and resets its control state on ``reset``. The
-decimator takes the parameter ``DECIM_MULTIPLIERS`` (6 to 12, default 8),
+decimator takes the parameter ``DECIM_MULTIPLIERS`` (6 to 12, default 6),
 which sets its number of multiply-accumulate lanes and the filter lengths.
 The throughput and the arithmetic rules do not change with it. The reference
 model is ``frontend()`` in the model folder, and the RTL equals it bit for bit
@@ -90,7 +90,7 @@ stage, so the lanes finish each beat's work for all 16 channels within its
 36 cycles.
 
 Because the service time equals the mean beat spacing, the queue absorbs
-beats that come early. You can deliver beats up to 50 cycles before or after
+beats that come early. You can deliver beats up to 48 cycles before or after
 their place on an exact 36-cycle grid. A beat that would find the queue full
 is lost, and the port does not report it.
 

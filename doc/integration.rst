@@ -166,9 +166,10 @@ outside the block.
      - BUFx2_ASAP7_75t_R, 5 fF
 
 Both modes derate cells and wires by 5% early and late, and the memories by
-10%, since they have a typical view only. The resets and every crossing
-between ``clk`` and ``reg_clk`` are bounded by one ``clk`` period with
-``set_max_delay -ignore_clock_latency`` and have no hold check. The reset
+10%, since they have a typical view only. ``rst_n`` and every crossing
+between ``clk`` and ``reg_clk`` are bounded by one ``clk`` period, and
+``reg_rst_n`` by one ``reg_clk`` period, with ``set_max_delay
+-ignore_clock_latency``, and none of them has a hold check. The reset
 inputs count from the clock edge, not from the mean arrival, because only
 that bound applies to them.
 

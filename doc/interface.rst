@@ -139,8 +139,8 @@ without a flag.
 block takes in the cycle of the strobe or later is beat 0 of that subframe,
 and the beats that follow are numbered from it. ``strobe_slot`` marks the
 start of an NR slot in the same way. The NR allocation uses 15 kHz
-subcarriers, so a slot is one subframe long and its number is the number of
-the subframe whose strobe came in the same cycle or last before it. When both
+subcarriers, so a slot is one subframe long, and its number is that of the
+subframe whose beat 0 is the slot's beat 0 or the last before it. When both
 strobes come in the same cycle, the subframe strobe is taken first.
 
 Frame numbering
@@ -259,17 +259,22 @@ root.
 Latency is counted from the cycle in which the occasion's last sample beat is
 taken to the cycle in which the beat with ``report_tlast`` of the packet whose
 header has ``LAST_ROOT`` set is taken, with ``report_tready`` held high. The
-bounds, with the engine otherwise idle, are:
+bounds are:
 
 .. list-table::
    :header-rows: 1
 
    * - Occasion
      - Bound (cycles)
-   * - LTE, 16 roots
+   * - LTE, 16 roots, engine otherwise idle
      - 150,000
-   * - NR, 8 roots
+   * - NR, 8 roots, engine otherwise idle
      - 25,000
+   * - NR, 8 roots, with an LTE job running
+     - 35,100
+
+An NR job that meets a running LTE job waits for at most the rest of one LTE
+root (8,192 cycles), the 800-cycle size switch and the engine drain.
 
 Reports
 -------
@@ -370,7 +375,8 @@ four cycles of seeing the request, with the read data on ``reg_rdata`` in that
 cycle. You can then lower ``reg_req``, or keep it high and change the other
 inputs in the next cycle, which starts the next transfer. While the
 ``reg_clk`` domain is in reset, ``reg_ack`` stays low and no transfer takes
-place.
+place. A request held high through a ``reg_clk`` reset is taken after the
+reset.
 
 A read of an address that holds no register returns 0, and a write to it is
 ignored. The bits of a register that this page does not name read as 0.

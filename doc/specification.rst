@@ -270,8 +270,9 @@ The ten store and accumulator banks stand in one row along the north edge.
 A 256x128 macro has its pins on one vertical edge, read data at the south end
 and the clock at the north end, so the banks stand in facing pairs, one of
 each pair mirrored (MY), sharing a pin channel. The row holds 184 um of
-macros in about 285 um, which leaves about 15 um for each channel, with room
-for the hold buffers of the macro inputs. The read select sits below the
+macros across the full core width of 340.416 um, and its six pin channels
+are 26.0 to 26.4 um wide, with room for the hold buffers of the macro
+inputs. The read select sits below the
 middle of the row. The profile is at the east end of the row beside the
 detector, and the three delay-line macros stand in a column at the east edge
 beside the transform engine. The front end sits above the sample pins, the
@@ -418,7 +419,7 @@ first global placement.
 Size
 ----
 
-The parameter ``DECIM_MULTIPLIERS`` (default 8, accepted 6 to 12) sets the
+The parameter ``DECIM_MULTIPLIERS`` (default 6, accepted 6 to 12) sets the
 number of multiply-accumulate lanes of the decimator, and with it the filter
 lengths, at the same throughput. It is set to bring the cell count nearest
 the planned 50,000, and the reference model takes the same value. The first

@@ -168,8 +168,9 @@ before the write, the read data is registered as it leaves the macro, and a
 third register hands out the two points in turn. With these registers the
 line delays every point by exactly D cycles, whatever the phase of the frame,
 and the butterfly sees only registered data from the memory. The single-port
-macros are enabled in every cycle. The register file reads only in read
-cycles and never reads the word being written.
+macros are enabled in every cycle in which the engine's clock gate is open.
+The register file reads only in read cycles with the gate open and never
+reads the word being written.
 
 The flip-flop delay lines are shift registers with no reset.
 
@@ -389,10 +390,10 @@ so the gate closes only once the pipeline holds no frame. With the engine
 idle the pipeline then stops with whatever idle data it holds, and a new
 frame restarts every phase counter with its first point, as after any gap.
 
-The three delay-line macros stay on the free clock with their enables high.
-While the ring registers are stopped, a macro repeats the last access, which
-rewrites the same word or reads the same address. That data belongs to no
-frame. A stopped engine behaves as if the stopped cycles had not happened,
+The three delay-line macros stay on the free clock, and their enables are
+the gate's enable, so a macro is accessed only while the gate is open. While
+the ring registers are stopped the macros are idle, and the read data that
+an idle macro gives belongs to no frame. A stopped engine behaves as if the stopped cycles had not happened,
 and the 1,100 idle cycles that it runs before stopping meet the size
 switching rule above.
 
