@@ -8,6 +8,7 @@ THREADS ?= 6
 
 # Synthesis
 SYNTH = gatesyn tools/synth.tcl
+SYNCHRONIZERS = gatesyn tools/synchronizers.tcl
 SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 
 # Layout: the flow's makefile with laypnr in place of openroad

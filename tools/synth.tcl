@@ -50,15 +50,6 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Keep the instantiated clock gates
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# List the synchronizers, which stay off the scan chains
-set synchronizers [open $out_dir/synchronizers.txt w]
-foreach module {prach_sync prach_reset_sync} {
-  foreach cell [get_cells -hierarchical -filter "ref_name == $module"] {
-    puts $synchronizers "[get_full_name $cell] $module"
-  }
-}
-close $synchronizers
-
 # Gate the clocks of register groups that share an enable
 # A gate serves at most 64 bits, so that it can stand beside its registers
 # with a short tree. Its test enable is tied low here, and the scan swap
