@@ -55,15 +55,18 @@ platform: $(PLATFORM_DIR)/.ready
 # SYNTH_LIKE may name the choices file of an earlier build, whose operators
 # the new build then follows where they are unchanged (release 1.2's reference)
 SYNTH_LIKE ?=
-STAMP_INPUTS_synth = $(RTL_SOURCES) tools/synth.tcl constraints/prach.func.sdc constraints/prach.common.sdc $(PLATFORM_DIR)/.ready $(SYNTH_LIKE)
+STAMP_INPUTS_synth = $(RTL_SOURCES) tools/synth.tcl tools/synchronizers.tcl constraints/prach.func.sdc constraints/prach.common.sdc $(PLATFORM_DIR)/.ready $(SYNTH_LIKE)
 STAMP_EXTRA_synth = DECIM_MULTIPLIERS=$(DECIM_MULTIPLIERS)
 $(BUILD)/stamps/synth.sum: $(PLATFORM_DIR)/.ready
+# The synchronizer list (instance and module) names the flops that stay off
+# the scan chains
+SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_OUT_DIR=$(abspath $(@D)) SYNTH_TOP=prach SYNTH_LIKE=$(SYNTH_LIKE) \
+	SYNTH_PARAMETERS="DECIM_MULTIPLIERS $(DECIM_MULTIPLIERS)" \
+	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_SDC=$(abspath constraints/prach.func.sdc)
 $(BUILD)/results/synth/prach.v: $(BUILD)/stamps/synth.sum
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(THREADS) SYNTH_OUT_DIR=$(abspath $(@D)) SYNTH_TOP=prach SYNTH_LIKE=$(SYNTH_LIKE) \
-	SYNTH_PARAMETERS="DECIM_MULTIPLIERS $(DECIM_MULTIPLIERS)" \
-	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_SDC=$(abspath constraints/prach.func.sdc) \
-	$(SYNTH) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH_ENV) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH_ENV) $(SYNCHRONIZERS) > $(@D)/synchronizers.log 2>&1 || { cat $(@D)/synchronizers.log; exit 1; }
 	! grep -E '$(SYNTH_SDC_MISSES)' $(@D)/synth.log
 	python3 flow/check_withdrawn.py $@
 	echo "source $(abspath constraints/prach.func.sdc)" > $(@D)/prach.sdc
@@ -260,16 +263,21 @@ $(BUILD)/results/place/timing.rpt: $(BUILD)/results/place/prach.def flow/report_
 	$(LAYOUT_SCRIPT) flow/report_timing.tcl
 
 # Floorplan and scan targets of the placed layout
+SYNCHRONIZER_LIST ?= $(BUILD)/results/synth/synchronizers.txt
 check-layout: $(BUILD)/results/place/prach.def
-	CHECK_DEF=$(abspath $<) FLOW_CONFIG=$(abspath flow/config.mk) $(LAYOUT_SCRIPT) flow/check_layout_targets.tcl
+	CHECK_DEF=$(abspath $<) CHECK_SYNCHRONIZERS=$(abspath $(SYNCHRONIZER_LIST)) FLOW_CONFIG=$(abspath flow/config.mk) $(LAYOUT_SCRIPT) flow/check_layout_targets.tcl
 
-# Show the layout check failing on a swapped south pin and a flipped macro
+# Show the layout check failing on a swapped south pin, a flipped macro and
+# a synchronizer flop made a scan flop
 check-layout-demo: $(BUILD)/results/place/prach.def
 	python3 flow/spoil_def.py $< $(BUILD)/demo/spoiled.def
-	if CHECK_DEF=$(abspath $(BUILD)/demo/spoiled.def) FLOW_CONFIG=$(abspath flow/config.mk) \
+	if CHECK_DEF=$(abspath $(BUILD)/demo/spoiled.def) CHECK_SYNCHRONIZERS=$(abspath $(SYNCHRONIZER_LIST)) FLOW_CONFIG=$(abspath flow/config.mk) \
 	   $(LAYOUT_SCRIPT) flow/check_layout_targets.tcl > $(BUILD)/demo/check_layout.log 2>&1; then \
 	  echo "check-layout-demo: the spoiled layout passed"; exit 1; fi
 	grep FAIL $(BUILD)/demo/check_layout.log
+	grep -q 'is not east of the pin before it' $(BUILD)/demo/check_layout.log
+	grep -q 'so its read data pins are not at the south end' $(BUILD)/demo/check_layout.log
+	grep -q 'of synchronizer u_reset_sync is a scan flop' $(BUILD)/demo/check_layout.log
 	echo "check-layout-demo: the spoiled layout failed as it should"
 
 # No withdrawn memory in the netlist or, later, the GDS

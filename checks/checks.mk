@@ -124,7 +124,7 @@ final-targets-demo: $(PLATFORM_DIR)/.ready
 # Floorplan, pin order, layers and chains of the final layout, by the
 # placed-layout check (its failure is shown by check-layout-demo)
 final-layout: $(PLATFORM_DIR)/.ready
-	CHECK_DEF=$(abspath $(FINAL_DEF)) FLOW_CONFIG=$(abspath flow/config.mk) CHECK_FINAL=1 \
+	CHECK_DEF=$(abspath $(FINAL_DEF)) CHECK_SYNCHRONIZERS=$(abspath $(SYNCHRONIZER_LIST)) FLOW_CONFIG=$(abspath flow/config.mk) CHECK_FINAL=1 \
 	  $(CHECK_LAYOUT) flow/check_layout_targets.tcl || { echo "final layout: FAIL"; exit 1; }
 	echo "final layout: PASS"
 

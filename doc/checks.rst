@@ -57,7 +57,8 @@ Checks
      - A square die, and every RVT cell made SLVT
    * - ``final-layout``
      - Macro placement, keep-outs, the south pin order, routing layers and
-       chains, by the placed-layout check of the flow
+       chains, and every flop but the synchronizers' on a chain, by the
+       placed-layout check of the flow
      - As the placed-layout check
      - Shown by ``check-layout-demo``
    * - ``final-withdrawn``

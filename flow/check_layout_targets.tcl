@@ -319,17 +319,53 @@ proc scan_loads {net} {
   return $found
 }
 
-# Scan: 12 chains from scan_in to scan_out, each in one clock domain
+# Scan: every flop but the synchronizers' on a chain
+# The list from synthesis gives each synchronizer instance and its module.
+set stream [open $::env(CHECK_SYNCHRONIZERS)]
+set synchronizers {}
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line instance module
+  dict set synchronizers $instance $module
+}
+close $stream
+if {![dict size $synchronizers]} {
+  fail "the synchronizer list $::env(CHECK_SYNCHRONIZERS) is empty"
+}
 set scan_flops 0
 set other_flops 0
+set synchronizer_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] && ![string match DFF* $master]} {
+    continue
+  }
+  set holder ""
+  foreach instance [dict keys $synchronizers] {
+    if {[string first "$instance." [$inst getName]] == 0} {
+      set holder $instance
+    }
+  }
   if {[string match SDF* $master]} {
     incr scan_flops
-  } elseif {[string match DFF* $master]} {
+    if {$holder ne ""} {
+      fail "[$inst getName] of synchronizer $holder is a scan flop"
+    }
+  } else {
     incr other_flops
+    if {$holder eq ""} {
+      fail "[$inst getName] is not a scan flop and is in no synchronizer"
+    } else {
+      dict lappend synchronizer_flops $holder [$inst getName]
+    }
   }
 }
+dict for {instance module} $synchronizers {
+  if {![dict exists $synchronizer_flops $instance]} {
+    fail "synchronizer $instance ($module) has no plain flop"
+  }
+}
+
+# Scan: 12 chains from scan_in to scan_out, each in one clock domain
 set chained 0
 for {set chain 0} {$chain < 12} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -368,10 +404,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
 if {$chained != $scan_flops} {
   fail "$chained flops on chains, but the layout has $scan_flops scan flops"
 }
-if {$other_flops > 16} {
-  fail "$other_flops flops are not scan flops"
-}
-pass "$chained scan flops on 12 chains, $other_flops synchronizer flops off them"
+pass "$chained scan flops on 12 chains, $other_flops flops of [dict size $synchronizers] synchronizers off them"
 
 if {$failures} {
   puts "layout targets: $failures failures"

@@ -3,39 +3,49 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Name a register as the RTL does, without bit index or cell suffix
-proc register_base {name} {
-  regsub {\$.*$} $name {} base
-  regsub -all {\[[0-9]+\]} $base {} base
-  return $base
+# Find the synchronizer flops
+# Synthesis lists every instance of prach_sync and prach_reset_sync. Their
+# flops stay plain: the reset synchronizers have no scan flop with
+# asynchronous reset, and none may start or end a chain.
+set stream [open $::env(FLOW_BUILD)/results/synth/synchronizers.txt]
+set synchronizers {}
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line instance module
+  dict set synchronizers $instance $module
+}
+close $stream
+if {![dict size $synchronizers]} {
+  error "scan_swap: the synchronizer list is empty"
 }
 
-# Find the synchronizers
-# An instance of prach_sync or prach_reset_sync holds only the registers
-# stage1, stage2 and stage3, so any prefix whose registers are exactly these
-# is one. Their flops stay plain: the reset synchronizers have no scan flop
-# with asynchronous reset, and none may start or end a chain.
+# Name the synchronizer that holds a flop, or none
+proc synchronizer_of {name synchronizers} {
+  foreach instance [dict keys $synchronizers] {
+    if {[string first "$instance." $name] == 0} {
+      return $instance
+    }
+  }
+  return ""
+}
+
 set flops {}
-set registers {}
+set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFF[HL]QNx[123]_ASAP7_75t_} $master]} {
-    lappend flops $inst
-    set base [register_base [$inst getName]]
-    set prefix [file rootname $base]
-    dict lappend registers $prefix [string range [file extension $base] 1 end]
+    set instance [synchronizer_of [$inst getName] $synchronizers]
+    if {$instance ne ""} {
+      dict lappend kept $instance [$inst getName]
+    } else {
+      lappend flops $inst
+    }
   }
 }
-set synchronizers {}
-dict for {prefix names} $registers {
-  set names [lsort -unique $names]
-  if {$names eq {stage1 stage2} || $names eq {stage1 stage2 stage3}} {
-    lappend synchronizers $prefix
-    puts "scan_swap: synchronizer $prefix ($names) stays off the chains"
+dict for {instance module} $synchronizers {
+  if {![dict exists $kept $instance]} {
+    error "scan_swap: synchronizer $instance ($module) has no flop"
   }
-}
-if {![llength $synchronizers]} {
-  error "scan_swap: no synchronizer found"
+  puts "scan_swap: synchronizer $instance ($module) stays off the chains with [llength [dict get $kept $instance]] flops"
 }
 
 # Swap each other flop for its scan twin
@@ -46,9 +56,6 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst $flops {
   set name [$inst getName]
-  if {[file rootname [register_base $name]] in $synchronizers} {
-    continue
-  }
   regexp {^DFF([HL])QNx([123])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> edge size vt
   set scan_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
   set nets {}
@@ -71,7 +78,7 @@ foreach inst $flops {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan_swap: $swapped flops swapped, [expr {[llength $flops] - $swapped}] synchronizer flops kept"
+puts "scan_swap: $swapped flops swapped, [llength [concat {*}[dict values $kept]]] synchronizer flops kept"
 
 # Put the test enable of every clock gate on scan_en
 # Synthesis ties the test enable of the gates that it infers low, so their

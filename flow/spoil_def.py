@@ -34,6 +34,14 @@ def main(source, target):
         return 1
     print("spoil_def: flipped one store bank to FS")
 
+    # Make the first stage of the clk reset synchronizer a scan flop
+    pattern = re.compile(r"(- u_reset_sync\.stage1\S* )DFFHQNx1_ASAP7_75t_(\w+)")
+    text, count = pattern.subn(lambda match: match.group(1) + "SDFHx1_ASAP7_75t_" + match.group(2), text, count=1)
+    if not count:
+        print("spoil_def: no reset synchronizer flop found")
+        return 1
+    print("spoil_def: made u_reset_sync.stage1 a scan flop")
+
     os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
     open(target, "w").write(text)
     return 0
