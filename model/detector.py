@@ -152,12 +152,14 @@ def noise_floor(total, peak_value, count):
 
 
 def detected(peak, noise, threshold):
-    """peak >= threshold x noise, exactly, on the values of the codes."""
-    product = significand(threshold) * significand(noise)
-    if product == 0:
+    """threshold is 0, or peak > 0 and peak >= threshold x noise, exactly, on the values of the codes."""
+    if significand(threshold) == 0:
         return True
     if significand(peak) == 0:
         return False
+    product = significand(threshold) * significand(noise)
+    if product == 0:
+        return True
     shift = ((peak >> 10) & 0x3F) - ((threshold >> 10) & 0x3F) - ((noise >> 10) & 0x3F) + 25
     if shift >= 12:
         return True

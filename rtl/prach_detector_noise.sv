@@ -250,9 +250,13 @@ module prach_detector_noise
 
   assign peak_significand = {peak_9[15:10] != 6'd0, peak_9[9:0]};
   assign peak_scaled = {11'd0, peak_significand} << shift_9[1:0] << 8;
-  assign detected = product_9 == 22'd0
+
+  // A window with no power holds no preamble, so a zero peak is detected
+  // only at a threshold of 0, where every window is reported
+  assign detected = root.threshold[15:10] == 6'd0
                     || (peak_significand != 11'd0
-                        && (shift_9 >= 8'sd12 || (shift_9 > 8'sd8 && peak_scaled >= product_9)));
+                        && (product_9 == 22'd0 || shift_9 >= 8'sd12
+                            || (shift_9 > 8'sd8 && peak_scaled >= product_9)));
   assign preamble = 6'(root.header.root_index * root.shifts) + index_9;
 
   always_ff @(posedge clk) begin

@@ -141,13 +141,17 @@ def check_fp16():
         if exact(detector.noise_floor(total, peak, count)) != round_significant(Fraction(truncated, count - 1)):
             return "noise %d %d %d" % (total, peak, count)
     special = [0, 1, 0x3C00, 0x3FFF, 0x4000, 0x7FFF, 0xFFFF]
+    triples = [(0, 0, 0x4900), (0, 0, 0), (0x4000, 0, 0x4900), (0, 0x4000, 0), (0, 0x4000, 0x4900)]
     for _ in range(20000):
         peak, noise, threshold = (int(x) for x in rng.integers(0, 1 << 16, 3))
         if rng.integers(4) == 0:
             noise = (peak - (int(rng.integers(0, 12)) << 10)) & 0xFFFF
         if rng.integers(8) == 0:
             threshold = special[int(rng.integers(len(special)))]
-        if detector.detected(peak, noise, threshold) != (exact(peak) >= exact(threshold) * exact(noise)):
+        triples.append((peak, noise, threshold))
+    for peak, noise, threshold in triples:
+        wanted = exact(threshold) == 0 or (exact(peak) > 0 and exact(peak) >= exact(threshold) * exact(noise))
+        if detector.detected(peak, noise, threshold) != wanted:
             return "compare %04x %04x %04x" % (peak, noise, threshold)
     return None
 
