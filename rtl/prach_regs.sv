@@ -106,7 +106,14 @@ module prach_regs
   logic          clk_commit_armed;
   logic          clk_config_valid;
   logic          clk_take;
+  logic          clk_apply;
+  logic [9:0]    clk_frame;
+  logic [3:0]    clk_subframe;
+  // The frame fields of the set are not read, because the frame number is
+  // taken a cycle earlier into clk_frame and clk_subframe
+  /* verilator lint_off UNUSEDSIGNAL */
   settings_t     clk_settings;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic          clk_load;
   logic          clk_status_request;
   logic          clk_status_ack_sync;
@@ -474,6 +481,7 @@ module prach_regs
       clk_commit_ack <= 1'b0;
       clk_commit_armed <= 1'b0;
       clk_config_valid <= 1'b0;
+      clk_apply <= 1'b0;
       clk_load <= 1'b0;
     end else begin
       clk_commit_ack <= clk_commit_request_sync;
@@ -483,22 +491,34 @@ module prach_regs
       if (clk_take) begin
         clk_config_valid <= 1'b1;
       end
+      clk_apply <= clk_take;
       clk_load <= clk_take && commit_load;
     end
   end
 
-  // Clock the configuration only when a commit is taken
+  // Take the frame number with the commit
+  always_ff @(posedge clk) begin
+    if (clk_take) begin
+      clk_frame <= committed.frame;
+      clk_subframe <= committed.subframe;
+    end
+  end
+
+  // Take the configuration one cycle later, at the edge where the scheduler
+  // applies the frame load, so that a subframe beat sees both or neither.
+  // The bus is still held, since the request stays up until the register
+  // side has seen the acknowledge.
   logic configuration_clk;
 
   prach_clock_gate u_configuration_gate (
     .clk       (clk),
-    .enable    (clk_take),
+    .enable    (clk_apply),
     .scan_en   (scan_en),
     .gated_clk (configuration_clk)
   );
 
   always_ff @(posedge configuration_clk) begin
-    if (clk_take) begin
+    if (clk_apply) begin
       clk_settings <= committed;
     end
   end
@@ -535,8 +555,8 @@ module prach_regs
   end
 
   assign frame_load.load = clk_load;
-  assign frame_load.frame = clk_settings.frame;
-  assign frame_load.subframe = clk_settings.subframe;
+  assign frame_load.frame = clk_frame;
+  assign frame_load.subframe = clk_subframe;
 
   // Status towards reg_clk
   prach_sync #(.RESET_VALUE(1'b0)) u_status_ack_sync (
