@@ -29,7 +29,7 @@ its own variables before the first clock edge, so it does not depend on
 initial values. The bench also runs in the team's simulator, in four states
 and from a random two-state start, whose command lines are in ``tools/``.
 
-The sign-off bench is the ten entries of ``design.json``, all run on
+The sign-off bench is the eleven entries of ``design.json``, all run on
 ``rtl/`` from the repository root:
 
 .. list-table::
@@ -58,11 +58,14 @@ The sign-off bench is the ten entries of ``design.json``, all run on
      - Zero
    * - ``+test=refused_lte``
      - Zero
+   * - ``+test=zero_input``
+     - Zero
 
 The first eight are release 1.1's bench. Release 1.2 added ``refused_nr``
 and ``refused_lte``, which test the refused arm. The rule now stands in
 ``rtl/prach_scheduler.sv``, and the scheduler's unit test, with its refused
-cases, runs in ``make unit``.
+cases, runs in ``make unit``. ``zero_input`` checks that a window with no
+power is not reported as a preamble.
 
 Runs outside sign-off
 ---------------------
@@ -341,6 +344,15 @@ Runs
        reads 3 and the header has OVERRUNS 3. Run by ``make bench-edges``
      - E1
      - Refused arm after an overrun
+   * - ``zero_input``
+     - One NR occasion of 8 repetitions (A1) from ``NR_START`` 320, 8 roots,
+       threshold 10, on samples that are all 0. The chain gives every root
+       an all-zero profile, so every window has PEAK 0 and NOISE 0, and
+       every packet must be its header alone. The first strobe comes as
+       early as the script allows, which keeps the run to about 17,600
+       beats
+     -
+     - Detection
 
 Figures
 -------
@@ -659,7 +671,8 @@ Known gaps
   last sample, at beat 35,122). The five threshold runs stay outside the
   sign-off bench for this reason. Release 1.3's clock gates and memory
   enables must not lengthen the runs, and its figure comes from its
-  sign-off run (``runs/power-02``).
+  sign-off run (``runs/power-02``). ``zero_input`` adds 1.8 s, in a bench
+  run whose eleven runs took 27.9 s together.
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.

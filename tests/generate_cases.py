@@ -801,10 +801,24 @@ def case_refused_after_overrun():
     return case
 
 
+def case_zero_input():
+    """An NR occasion of zero samples at 8 repetitions: every root sends its header alone.
+
+    The chain rounds zero input to an all-zero profile, so every window has
+    PEAK 0 and NOISE 0 and must not be detected at a threshold above 0.
+    """
+    case = Case("zero_input", 17, noise_shift=0)
+    nr = nr_config(repetitions=8, start=320, threshold=fp16(10.0))
+    case.prologue({"lte": off(lte_config()), "nr": nr}, (400, 0), reset_values=False, readback=False)
+    case.occasion(NR, 0, nr)
+    case.finish((0, 1, 8, 0, 0))
+    return case
+
+
 CASES = [case_workload, case_preempt, case_fullscale, case_overrun, case_spacing,
          case_backpressure, case_resets, case_registers, case_refused_nr, case_refused_lte,
          case_refused_lte_edge, case_taken_lte_edge, case_refused_nr_edge, case_taken_nr_edge,
-         case_refused_after_overrun]
+         case_refused_after_overrun, case_zero_input]
 
 
 def main(names):

@@ -21,6 +21,7 @@ SCENARIOS = [
     ("nr_ncs13", 256, round(13 * 256 / 139 * 256), 10, detector.fp16_encode(6), 3),
     ("nr_all", 256, round(69.5 * 256), 3, 0, 2),
     ("nr_every", 256, 512, 64, 0, 2),
+    ("nr_quiet", 256, round(13 * 256 / 139 * 256), 10, detector.fp16_encode(10), 2),
 ]
 
 
@@ -28,7 +29,7 @@ def bit_reverse(value, bits):
     return int(format(value, "0%db" % bits)[::-1], 2)
 
 
-def make_root(rng, points, window, shifts, zero_window):
+def make_root(rng, points, window, shifts, zero_windows):
     """Eight streams of inverse-transform outputs in natural delay order."""
     outputs = []
     peaks = []
@@ -48,8 +49,8 @@ def make_root(rng, points, window, shifts, zero_window):
         if stream == 3:
             data_i[points - 1] = -32768
             data_q[points - 1] = -32768
-        if zero_window is not None:
-            start, length = detector.window_span(zero_window, points, window)
+        for v in zero_windows:
+            start, length = detector.window_span(v, points, window)
             data_i[start:start + length] = 0
             data_q[start:start + length] = 0
         outputs.append((data_i, data_q))
@@ -74,8 +75,14 @@ def build(name, size, window, shifts, threshold, roots, seed):
     beats = []
     counts = []
     for r in range(roots):
-        zero_window = 1 if (name == "nr_all" and r == 0) else None
-        outputs = make_root(rng, size, window, shifts, zero_window)
+        # Silence window 1 of nr_all's first root, and every window of
+        # nr_quiet's first root and window 1 of its second
+        zero_windows = []
+        if name == "nr_all" and r == 0:
+            zero_windows = [1]
+        if name == "nr_quiet":
+            zero_windows = list(range(shifts)) if r == 0 else [1]
+        outputs = make_root(rng, size, window, shifts, zero_windows)
         header = {"tech": 1 if size == 256 else 0, "last_root": 1 if r == roots - 1 else 0,
                   "overruns": int(rng.integers(0, 16)), "frame": int(rng.integers(0, 1024)),
                   "subframe": int(rng.integers(0, 10)), "occasion": int(rng.integers(0, 6)),
