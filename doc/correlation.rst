@@ -278,15 +278,18 @@ integer and drops the rest, the division is exact and fp16 rounds half up to
 11 significant bits. The noise floor is 0 when :math:`T = \lfloor P \rfloor`.
 The divider is a pipelined restoring divider of 13 quotient bits.
 
-A window is detected when
+A window is detected when its peak is above 0 and
 
 .. math::
 
    \mathit{PEAK} \ge \mathit{THRESHOLD} \times \mathit{NOISE}
 
 on the exact values of the three codes, the product being formed with its
-full 22-bit significand. A threshold of 0 reports every window. A window
-that is not detected gives no beat.
+full 22-bit significand. A window with no power (PEAK 0, and so NOISE 0)
+holds no preamble and is not detected. Zero or quiet input gives such
+windows, because the roundings of the chain take small values to 0. A
+threshold of 0 is the exception and reports every window, those with no
+power included. A window that is not detected gives no beat.
 
 Reports
 -------
@@ -439,12 +442,14 @@ Unit tests
 ``tests/unit/correlation/run.py`` runs the model checks, lints both units,
 and runs the ``prach_zc`` testbench on 23 passes of roots 1, 2, 129 and 838
 (LTE) and 1, 138, 5, 2 and 70 (NR) against ``model/zc.py``, and the
-``prach_detector`` testbench on eight settings (LTE with spacing 15.87 and
+``prach_detector`` testbench on nine settings (LTE with spacing 15.87 and
 64 windows, one window of 1,024 points, two windows of 419.5, 16 points with
 no gap, NR with spacing 2.0 and 64 windows, spacing 23.94 with 10 windows,
-three windows of 69.5 with one window all zero and threshold 0, and every
-window reported), each with ``report_tready`` always high, low 60% of the
-time with gaps in the outputs, and low 95% of the time. After the packets
+three windows of 69.5 with one window all zero and threshold 0, every
+window reported, and spacing 23.94 at threshold 10 with one root all zero
+and one window of the next root all zero), each with ``report_tready``
+always high, low 60% of the time with gaps in the outputs, and low 95% of
+the time. After the packets
 of a setting, the testbench repeats root 0 with ``report_tready`` low and
 asserts reset while its first beat waits, which checks that
 ``report_tvalid`` is low in every reset cycle and that the abort beat comes
