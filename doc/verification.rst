@@ -67,6 +67,15 @@ and ``refused_lte``, which test the refused arm. The rule now stands in
 cases, runs in ``make unit``. ``zero_input`` checks that a window with no
 power is not reported as a preamble.
 
+The bench cannot place a commit on a given ``clk`` cycle through the
+register port, so the meeting of a commit and a subframe's beat 0 is tested
+in ``make unit`` by ``tests/unit/control/commit_tb.sv``. It drives the
+register file and the scheduler together, and times a subframe beat at the
+scheduler 0, 1 and 2 cycles after the cycle in which the ``clk`` side takes
+a commit with a new frame number and new roots of both technologies. The
+headers of that subframe and of the next must each carry the roots and the
+number of one commit.
+
 Runs outside sign-off
 ---------------------
 

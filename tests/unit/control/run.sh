@@ -1,5 +1,5 @@
 #!/bin/sh
-# Control unit tests: register file and scheduler benches, top-level lint
+# Control unit tests: register file, scheduler and commit benches, top-level lint
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 
@@ -61,6 +61,8 @@ clock_gate="$root/macros/ICGx1_ASAP7_75t_L.v $root/rtl/prach_clock_gate.sv"
 run_bench regs_tb "$root/tests/unit/control/regs_tb.sv" "$root/rtl/prach_pkg.sv" $clock_gate \
   "$root/rtl/prach_sync.sv" "$root/rtl/prach_reset_sync.sv" "$root/rtl/prach_regs.sv"
 run_bench scheduler_tb "$scheduler_bench" "$root/rtl/prach_pkg.sv" $clock_gate "$scheduler_source"
+run_bench commit_tb "$root/tests/unit/control/commit_tb.sv" "$root/rtl/prach_pkg.sv" $clock_gate \
+  "$root/rtl/prach_sync.sv" "$root/rtl/prach_reset_sync.sv" "$root/rtl/prach_regs.sv" "$scheduler_source"
 
 # Lint the whole top, allowing only the package's unused constants
 echo "linting prach"
