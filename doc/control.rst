@@ -37,8 +37,8 @@ The configuration exists three times.
      - From the shadow set, by a COMMIT that is not ignored
    * - Configuration ``cfg``
      - clk
-     - From the committed set, when the ``clk`` side takes a commit or a
-       replay
+     - From the committed set, one cycle after the ``clk`` side takes a
+       commit or a replay
 
 Only the bits that :doc:`interface` names are stored. The frame number
 travels with the committed set, and a frame load request goes with it only
@@ -54,6 +54,13 @@ synchronized request is high, the register side lowers the request when it
 sees the acknowledge, and the ``clk`` side lowers the acknowledge when it
 sees the request low. The bus changes only while the register side is idle,
 so it is stable from request to acknowledge.
+
+The ``clk`` side takes a commit in the cycle in which its synchronized
+request is first seen high. At the end of that cycle it loads the frame
+number from the bus, and it raises the frame load request for the next
+cycle. At the end of the next cycle it loads ``cfg`` from the bus, which is
+still held. The scheduler applies the frame load at that same edge, so
+``cfg`` and the upcoming subframe number change together.
 
 .. list-table:: Register side states
    :header-rows: 1
@@ -123,10 +130,11 @@ takes the first word.
 Crossing delay
 --------------
 
-Counted in synchronizer stages, a commit reaches ``cfg`` three to five
-``clk`` cycles after its write, and holds COMMIT_BUSY for five to seven
-``reg_clk`` cycles. One status handshake takes six to nine ``reg_clk``
-cycles, well within the 64 that the specification allows.
+Counted in synchronizer stages, a commit loads the frame number three to
+five ``clk`` cycles after its write and ``cfg`` one cycle later, and holds
+COMMIT_BUSY for five to seven ``reg_clk`` cycles. One status handshake
+takes six to nine ``reg_clk`` cycles, well within the 64 that the
+specification allows.
 
 The constraints bound the delay of every path between the two domains by
 one ``clk`` period (904 ps). This covers the skew between a bus and its
@@ -196,7 +204,10 @@ of a subframe or slot. It keeps the number of the subframe that the next
 subframe beat opens, and the number of the one last opened. A frame load
 from the register side replaces the upcoming number and is marked pending.
 At the next subframe beat the pending load sets TIMING_VALID. A load that
-arrives in the same cycle as a subframe beat waits for the next one. The
+arrives in the same cycle as a subframe beat waits for the next one, and
+that beat also keeps the previous ``cfg``, because ``cfg`` changes at the
+edge that ends the load's cycle. Every subframe beat therefore opens its
+subframe with the configuration and the frame number of one commit. The
 subframe number counts from 9 back to 0 and then increments the frame
 number modulo 1,024. A loaded subframe number above 9 opens no occasion and
 is followed by subframe 0 of the next frame.
@@ -350,7 +361,7 @@ the cycles that can load them. The clock gates take ``scan_en`` as their test en
    * - Configuration
      - ``clk``
      - The configuration ``cfg``
-     - When a commit or a replay is taken
+     - In the cycle after a commit or a replay is taken
    * - Status
      - ``clk``
      - The status word that crosses to ``reg_clk``

@@ -152,14 +152,22 @@ register port, and the block counts from it:
 1. Write ``FRAME_NUMBER`` with the system frame number and the number of the
    subframe whose strobe will come next.
 2. Write ``CONTROL`` with ``COMMIT`` and ``FRAME_LOAD`` set.
-3. The first ``strobe_subframe`` after the commit reaches the ``clk`` domain
-   takes the number. Each later strobe adds one subframe, from 9 back to 0
-   with the frame number incremented modulo 1,024.
+3. The first subframe beat 0 that the block takes after the cycle in which
+   the commit reaches the ``clk`` domain takes the number. Each later
+   subframe adds one, from 9 back to 0 with the frame number incremented
+   modulo 1,024.
 
-``STATUS.TIMING_VALID`` is set from that strobe on. Until it is set, no
+``STATUS.TIMING_VALID`` is set from that beat on. Until it is set, no
 occasion starts. A reset of the ``clk`` domain clears it, and you must load
-the frame number again. A commit that reaches the ``clk`` domain in the cycle
-of a subframe's beat 0 takes effect at the next subframe, and a frame load
+the frame number again.
+
+Every commit takes effect at the first beat 0 that the block takes after
+the cycle in which the commit reaches the ``clk`` domain. That beat 0 is the
+first to use the commit's configuration, and if it opens a subframe it also
+takes the commit's frame load. A subframe is never opened with the
+configuration of one commit and the frame number of another. A commit that
+reaches the ``clk`` domain in the cycle of a subframe's beat 0 takes effect
+at the next subframe, configuration and frame number alike. A frame load
 still in flight when the ``clk`` domain is reset is lost.
 
 Occasions
@@ -398,7 +406,7 @@ ignored. The bits of a register that this page does not name read as 0.
      - WO
      - Bit 0 COMMIT: send the configuration registers to the ``clk``
        domain. Bit 1 FRAME_LOAD: with COMMIT, load ``FRAME_NUMBER`` at the
-       next subframe strobe. Reads as 0
+       next subframe's beat 0. Reads as 0
    * - 0x008
      - STATUS
      - RO
@@ -522,6 +530,8 @@ The registers from 0x00C up are a shadow set. Writes to them change nothing
 in the ``clk`` domain until you commit. A commit copies the shadow set into
 the committed set of the ``reg_clk`` domain and sends it to the ``clk``
 domain, and ``COMMIT_BUSY`` stays set until the ``clk`` domain has taken it.
+The ``clk`` domain applies the whole set, with ``FRAME_NUMBER`` when
+``FRAME_LOAD`` is set, from one beat 0 on (Frame numbering).
 ``COMMIT_BUSY`` is also set while the ``clk`` domain is in reset or waits for
 its replay.
 A COMMIT written while ``COMMIT_BUSY`` is set is ignored, so poll

@@ -446,7 +446,9 @@ def timeline(scenario, decim_multipliers=6, margin=64):
     - writes: (cycle, byte address, data) of each register write, at the
       cycle in which the write completes. The model assumes that every
       COMMIT is written with COMMIT_BUSY clear, and that the configuration
-      reaches the clk domain 2 to 8 cycles later.
+      reaches the clk domain 2 to 8 cycles later. A commit's configuration
+      and frame load take effect together, from the first beat 0 after it
+      arrives.
     - subframe_strobes, slot_strobes: strobe cycles.
     - beat_cycles: cycles in which the sample port takes a beat.
 
