@@ -23,6 +23,12 @@ import numpy as np
 POINT_MAX = 32767
 POINT_MIN = -32768
 
+# A forward frame halves in the first six stages that it passes, stages 1 to
+# 6 at 1,024 points and 3 to 8 at 256 points, for a gain of 1/64. An inverse
+# frame halves in every stage.
+FORWARD_HALVINGS = 6
+FORWARD_GAIN = 2.0 ** -FORWARD_HALVINGS
+
 # Twiddle table: one octant at 1,024-point resolution, rounded half up
 TWIDDLE_AMPLITUDE = 32767
 TABLE_POINTS = 1024
@@ -109,16 +115,27 @@ def twiddle_exponents(block):
     return (position % quarter) * factor
 
 
-def butterfly_first(real, imag, span):
-    """First stage of a pair: sum and difference of points span apart, halved."""
+def first_stage(size):
+    """Engine stage number of the first stage that a frame passes."""
+    check_size(size)
+    return 1 if size == 1024 else 3
+
+
+def halves(stage, size, inverse):
+    """Whether engine stage 1 to 10 halves in a frame of this size and direction."""
+    return bool(inverse) or stage - first_stage(size) < FORWARD_HALVINGS
+
+
+def butterfly_first(real, imag, span, shift):
+    """First stage of a pair: sum and difference of points span apart."""
     real = real.reshape(-1, 2, span)
     imag = imag.reshape(-1, 2, span)
     out_real = np.empty_like(real)
     out_imag = np.empty_like(imag)
-    out_real[:, 0] = scale(real[:, 0] + real[:, 1], True)
-    out_imag[:, 0] = scale(imag[:, 0] + imag[:, 1], True)
-    out_real[:, 1] = scale(real[:, 0] - real[:, 1], True)
-    out_imag[:, 1] = scale(imag[:, 0] - imag[:, 1], True)
+    out_real[:, 0] = scale(real[:, 0] + real[:, 1], shift)
+    out_imag[:, 0] = scale(imag[:, 0] + imag[:, 1], shift)
+    out_real[:, 1] = scale(real[:, 0] - real[:, 1], shift)
+    out_imag[:, 1] = scale(imag[:, 0] - imag[:, 1], shift)
     return out_real.reshape(-1), out_imag.reshape(-1)
 
 
@@ -167,9 +184,11 @@ def transform_positions(real, imag, size, inverse):
     if inverse:
         real, imag = imag, real
 
+    stage = first_stage(size)
     for block in pair_sizes(size):
-        real, imag = butterfly_first(real, imag, block // 2)
-        real, imag = butterfly_second(real, imag, block // 4, bool(inverse))
+        real, imag = butterfly_first(real, imag, block // 2, halves(stage, size, inverse))
+        real, imag = butterfly_second(real, imag, block // 4, halves(stage + 1, size, inverse))
+        stage += 2
         if block > 4:
             real, imag = rotate(real, imag, block)
 
@@ -192,7 +211,7 @@ def transform_parts(real, imag, size, inverse):
 def transform(data, size, inverse):
     """Transform one frame of N complex integer points in natural order.
 
-    The forward transform is sum x[n] exp(-j 2 pi n k / N) / sqrt(N), the
+    The forward transform is sum x[n] exp(-j 2 pi n k / N) / 64, the
     inverse the same with the + sign and divided by N, each as the engine
     rounds it. The result is a complex128 array in natural bin order whose
     parts are integers.
@@ -212,7 +231,7 @@ def reference(data, size, inverse):
     data = np.asarray(data, dtype=np.complex128)
     if inverse:
         return np.fft.ifft(data)
-    return np.fft.fft(data) / np.sqrt(size)
+    return np.fft.fft(data) * FORWARD_GAIN
 
 
 def table_module():

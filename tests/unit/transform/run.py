@@ -38,7 +38,7 @@ BENCH = "tests/unit/transform/transform_tb.sv"
 
 # Error of the model against the ideal transform, in output steps, for Gaussian
 # input of 2,000 steps rms in each part
-TOLERANCE = {False: {"rms": 2.0, "peak": 24.0}, True: {"rms": 1.0, "peak": 6.0}}
+TOLERANCE = {False: {"rms": 3.5, "peak": 36.0}, True: {"rms": 1.0, "peak": 6.0}}
 
 
 class Results:
