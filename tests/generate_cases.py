@@ -31,6 +31,12 @@ LTE_CENTRE_HZ = -7740000.0
 NR_CENTRE_HZ = 3000000.0
 NR_OTHER_CENTRE_HZ = 4500000.0
 
+# Allocation centres and stream gains of the headroom run
+HEADROOM_LTE_HZ = 4248750.0
+HEADROOM_NR_HZ = -1575000.0
+HEADROOM_LTE_AMPLITUDE = 0.59
+HEADROOM_NR_AMPLITUDE = 0.867
+
 # Beats of stream after an occasion's last sample that the model needs
 LOOKAHEAD_BEATS = 600
 
@@ -143,12 +149,14 @@ class Case:
 
     # Occasions
 
-    def occasion(self, tech, strobe_index, config, k=0, epoch=0, overruns=0, measure=False, overrun_beat=None):
+    def occasion(self, tech, strobe_index, config, k=0, epoch=0, overruns=0, measure=False, overrun_beat=None,
+                 exact=False):
         """A captured occasion whose packets the bench must see.
 
         overrun_beat is the start of an occasion of the same technology that
         overruns while this job runs. Its headers then carry that overrun
-        between them, in any header sent after that beat.
+        between them, in any header sent after that beat. With exact set,
+        the model's detections must match those of the exact chain.
         """
         strobe = self.strobe(strobe_index) if tech == LTE else self.slot(strobe_index)
         if tech == LTE:
@@ -162,6 +170,7 @@ class Case:
             "tech": tech, "strobe": strobe, "config": copy.deepcopy(config), "k": k,
             "start": start, "last": start + length - 1, "epoch": epoch, "overruns": overruns,
             "measure": measure, "frame": frame, "subframe": subframe, "overrun_beat": overrun_beat,
+            "exact": exact,
         }
         self.occasions.append(occasion)
         return occasion
@@ -293,6 +302,8 @@ class Case:
                 result = prach_model.nr_job(beats, settings, header, occasion["k"])
             if len(result) != len(roots):
                 raise ValueError("model gives %d packets for %d roots" % (len(result), len(roots)))
+            if occasion["exact"]:
+                compare_exact(self.name, occasion, beats, settings, result)
             for r, u in enumerate(roots):
                 beats_list = [int(data) for data, _last in result[r]]
                 header_beat_here = header_beat(occasion, r, u, len(roots))
@@ -374,6 +385,83 @@ def header_beat(occasion, r, u, count):
     beat |= (r & 0xF) << 35
     beat |= (u & 0x3FF) << 25
     return beat
+
+
+# Exact chain
+
+# Largest difference between a PEAK of the model and that of the exact chain
+PEAK_TOLERANCE_DB = 0.1
+
+
+def exact_detections(tech, beats, settings, k):
+    """Detections of each root from the model's transform inputs, in floating point.
+
+    The transforms, the correlation with the root spectrum, the power and
+    the profile are exact, with the gains of the model's ideal transform.
+    The window rule and the threshold are the detector's.
+    """
+    frontend = prach_model.frontend
+    transform = prach_model.transform
+    points = prach_model.POINTS[tech]
+    if tech == LTE:
+        samples = frontend.frontend(beats, LTE, settings, [settings["start"]], points)[0]
+    else:
+        repetitions = settings["repetitions"]
+        align = settings["start"] + k * settings["period"]
+        samples = frontend.frontend(beats, NR, settings, [align], points * repetitions)[0]
+        samples = prach_model.memory.accumulate(samples, repetitions)
+    spectra = [transform.reference(samples[:, s, 0] + 1j * samples[:, s, 1], points, False)
+               for s in range(prach_model.STREAMS)]
+
+    length = prach_model.zc.sequence_length(points)
+    threshold = prach_model.detector.fp16_decode(settings["threshold"])
+    result = []
+    for u in prach_model.root_list(tech, settings):
+        phases = prach_model.zc.root_phase(u, points)
+        allocated = np.array([phi is not None for phi in phases])
+        phase = np.array([phi if phi is not None else 0 for phi in phases], dtype=np.float64)
+        root = np.where(allocated, np.exp(-2j * np.pi * phase / length), 0)
+        profile = np.zeros(points)
+        for spectrum in spectra:
+            profile += np.abs(transform.reference(spectrum * root, points, True)) ** 2
+        detections = []
+        for v in range(settings["shifts"]):
+            start, count = prach_model.detector.window_span(v, points, settings["window"])
+            values = profile[start:start + count]
+            peak = float(values.max())
+            noise = (float(values.sum()) - peak) / (count - 1)
+            if peak >= threshold * noise:
+                detections.append((v, int(values.argmax()), peak, noise))
+        result.append(detections)
+    return result
+
+
+def compare_exact(name, occasion, beats, settings, packets):
+    """Stop unless every root's detections are those of the exact chain.
+
+    The same windows must be detected with equal delays, and each PEAK
+    must be within PEAK_TOLERANCE_DB of the exact peak.
+    """
+    decode = prach_model.detector.fp16_decode
+    label = "%s %s occasion %d" % (name, "NR" if occasion["tech"] else "LTE", occasion["k"])
+    exact = exact_detections(occasion["tech"], beats, settings, occasion["k"])
+    for r, (packet, wanted) in enumerate(zip(packets, exact)):
+        got = [((int(b) >> 50) & 0x3F, (int(b) >> 40) & 0x3FF, decode((int(b) >> 24) & 0xFFFF),
+                decode((int(b) >> 8) & 0xFFFF)) for b, _last in packet[1:]]
+        shown = [["window %d delay %d peak %.4g noise %.4g" % detection for detection in side]
+                 for side in (got, wanted)]
+        print("%s root %d: model %s, exact %s" % (label, r, shown[0] or "none", shown[1] or "none"))
+
+        # Compare windows and delays, then peaks
+        places = [[(v, delay) for v, delay, _peak, _noise in side] for side in (got, wanted)]
+        if places[0] != places[1]:
+            raise ValueError("%s root %d: the model detects (window, delay) %s, the exact chain %s"
+                             % (label, r, places[0], places[1]))
+        for (v, _d, peak, _n), (_v, _e, exact_peak, _m) in zip(got, wanted):
+            difference = 10 * np.log10(peak / exact_peak)
+            if abs(difference) > PEAK_TOLERANCE_DB:
+                raise ValueError("%s root %d window %d: PEAK %.4g is %.2f dB from the exact %.4g"
+                                 % (label, r, v, peak, difference, exact_peak))
 
 
 # Runs
@@ -815,10 +903,41 @@ def case_zero_input():
     return case
 
 
+def case_headroom():
+    """Strong wideband preambles of both technologies through the forward transform.
+
+    Every stream carries the same NR preamble with samples up to about
+    28,000, then the same LTE preamble at about 12,000 rms. The bursts do
+    not overlap, so no sample clips. The model's detections must match
+    those of the exact chain.
+    """
+    case = Case("headroom", 17)
+    lte = lte_config(nco_step=sig.nco_step(HEADROOM_LTE_HZ), start=2640, roots=[74, 449],
+                     window=window_code(209 * 1024 / 839), shifts=4, threshold=fp16(10 ** 1.3))
+    nr = nr_config(nco_step=sig.nco_step(HEADROOM_NR_HZ), slots=0x001, start=320, repetitions=1, roots=[11, 70],
+                   window=window_code(34 * 256 / 139), shifts=4, threshold=fp16(10 ** 1.3))
+    case.prologue({"lte": lte, "nr": nr}, (400, 0), reset_values=False, readback=False)
+    case.occasion(NR, 0, nr, exact=True)
+    case.occasion(LTE, 0, lte, exact=True)
+
+    # Start the NR sequence 28 beats after NR_START, behind its prefix
+    values = sig.preamble_table(11, 102, sig.NR_LENGTH, sig.NR_PERIOD, HEADROOM_NR_HZ, sig.NR_SPACING)
+    case.stream.burst("nr_11_102", values, case.slot(0) + nr["start"] + 28 - nr["cp"], nr["cp"] + sig.NR_PERIOD,
+                      -nr["cp"], sig.gains(HEADROOM_NR_AMPLITUDE, case.ue_seed, spread_db=0.0))
+
+    # Start the LTE sequence 240 beats after LTE_START, behind the last 480
+    # beats of its prefix, once the NR burst has ended
+    values = sig.preamble_table(74, 209, sig.LTE_LENGTH, sig.LTE_PERIOD, HEADROOM_LTE_HZ, sig.LTE_SPACING)
+    case.stream.burst("lte_74_209", values, case.strobe(0) + lte["start"] - 240, 480 + sig.LTE_PERIOD, -480,
+                      sig.gains(HEADROOM_LTE_AMPLITUDE, case.ue_seed + 1, spread_db=0.0))
+    case.finish((1, 1, 4, 0, 0))
+    return case
+
+
 CASES = [case_workload, case_preempt, case_fullscale, case_overrun, case_spacing,
          case_backpressure, case_resets, case_registers, case_refused_nr, case_refused_lte,
          case_refused_lte_edge, case_taken_lte_edge, case_refused_nr_edge, case_taken_nr_edge,
-         case_refused_after_overrun, case_zero_input]
+         case_refused_after_overrun, case_zero_input, case_headroom]
 
 
 def main(names):
