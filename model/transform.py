@@ -77,10 +77,19 @@ def saturate(values):
 
 
 def scale(values, shift):
-    """Halve with round half up when shift is set, then saturate to 16 bits."""
+    """Halve with round half up when shift is set."""
     if shift:
         values = (values + 1) >> 1
-    return saturate(values)
+    return values
+
+
+def limit(real, imag, label, ranges):
+    """Saturate a stage's parts to 16 bits, noting their range before it in ranges."""
+    if ranges is not None:
+        low = int(min(real.min(), imag.min()))
+        high = int(max(real.max(), imag.max()))
+        ranges.append((label, low, high))
+    return saturate(real), saturate(imag)
 
 
 def twiddle(exponent, block):
@@ -157,20 +166,24 @@ def butterfly_second(real, imag, span, shift):
 
 
 def rotate(real, imag, block):
-    """Multiply each block by its twiddles, round half up and saturate."""
+    """Multiply each block by its twiddles and round half up."""
     twiddle_real, twiddle_imag = twiddle(twiddle_exponents(block), block)
     real = real.reshape(-1, block)
     imag = imag.reshape(-1, block)
     half = 1 << (PRODUCT_SHIFT - 1)
     product_real = real * twiddle_real - imag * twiddle_imag + half
     product_imag = real * twiddle_imag + imag * twiddle_real + half
-    out_real = saturate(product_real >> PRODUCT_SHIFT)
-    out_imag = saturate(product_imag >> PRODUCT_SHIFT)
+    out_real = product_real >> PRODUCT_SHIFT
+    out_imag = product_imag >> PRODUCT_SHIFT
     return out_real.reshape(-1), out_imag.reshape(-1)
 
 
-def transform_positions(real, imag, size, inverse):
-    """Outputs in the engine's own order: position p holds bin bit_reverse(p)."""
+def transform_positions(real, imag, size, inverse, ranges=None):
+    """Outputs in the engine's own order: position p holds bin bit_reverse(p).
+
+    With a list as ranges, each stage and twiddle multiplier appends its
+    label and the lowest and highest part that it forms before saturation.
+    """
     check_size(size)
     real = np.array(real, dtype=np.int64).reshape(-1)
     imag = np.array(imag, dtype=np.int64).reshape(-1)
@@ -187,10 +200,13 @@ def transform_positions(real, imag, size, inverse):
     stage = first_stage(size)
     for block in pair_sizes(size):
         real, imag = butterfly_first(real, imag, block // 2, halves(stage, size, inverse))
+        real, imag = limit(real, imag, "stage %d" % stage, ranges)
         real, imag = butterfly_second(real, imag, block // 4, halves(stage + 1, size, inverse))
+        real, imag = limit(real, imag, "stage %d" % (stage + 1), ranges)
         stage += 2
         if block > 4:
             real, imag = rotate(real, imag, block)
+            real, imag = limit(real, imag, "W%d" % block, ranges)
 
     if inverse:
         real, imag = imag, real

@@ -40,6 +40,9 @@ BENCH = "tests/unit/transform/transform_tb.sv"
 # input of 2,000 steps rms in each part
 TOLERANCE = {False: {"rms": 3.5, "peak": 36.0}, True: {"rms": 1.0, "peak": 6.0}}
 
+# Frames of each size in the headroom check, a quarter of them allocation noise
+HEADROOM_FRAMES = 48
+
 
 class Results:
     def __init__(self):
@@ -76,6 +79,35 @@ def check_model(results):
         order = transform.output_order(size)
         ok = sorted(order.tolist()) == list(range(size)) and order[1] == size // 2
         results.record("model output order %d" % size, ok)
+
+
+def check_headroom(results):
+    """Full-scale preambles and allocation noise: no stage saturates, and the error stays in bounds."""
+    rng = np.random.default_rng(11)
+    limit = TOLERANCE[False]
+    for size in (1024, 256):
+        saturated = []
+        highest = (0, "")
+        errors = []
+        for frame in range(HEADROOM_FRAMES):
+            data = vectors.preamble(rng, size) if frame % 4 else vectors.allocation_noise(rng, size)
+            ranges = []
+            transform.transform_positions(np.real(data), np.imag(data), size, False, ranges)
+            for label, low, high in ranges:
+                if low < transform.POINT_MIN or high > transform.POINT_MAX:
+                    saturated.append("frame %d %s %d to %d" % (frame, label, low, high))
+                highest = max(highest, (max(-low, high), label))
+            errors.append(transform.transform(data, size, False) - transform.reference(data, size, False))
+        errors = np.concatenate(errors)
+        parts = np.concatenate([errors.real, errors.imag])
+        rms = float(np.sqrt(np.mean(parts ** 2)))
+        peak = float(np.max(np.abs(parts)))
+        ok = not saturated and rms <= limit["rms"] and peak <= limit["peak"]
+        results.record("model headroom %d" % size, ok,
+                       "%d frames, largest part %d (%s), %d saturated, rms error %.2f, peak error %.1f"
+                       % (HEADROOM_FRAMES, highest[0], highest[1], len(saturated), rms, peak))
+        for line in saturated[:5]:
+            print("  saturated: " + line)
 
 
 def lint(results):
@@ -160,6 +192,7 @@ def main():
     results = Results()
 
     check_model(results)
+    check_headroom(results)
     lint(results)
 
     if options.simulator:

@@ -75,6 +75,35 @@ def place(sequence, size):
     return spectrum, bins
 
 
+def full_scale_parts(time):
+    """Scale a frame so that its largest part is 32,767, and round."""
+    time = time * 32767 / max(np.abs(time.real).max(), np.abs(time.imag).max())
+    return np.clip(np.round(time.real), -32768, 32767) + 1j * np.clip(np.round(time.imag), -32768, 32767)
+
+
+def preamble(rng, size):
+    """A full-scale preamble of random root, cyclic shift, delay, phase and frequency offset.
+
+    The offset is up to three subcarriers, not on the subcarrier grid.
+    """
+    length = SEQUENCE_LENGTH[size]
+    root = int(rng.integers(1, length))
+    shift = int(rng.integers(0, length))
+    spectrum, _bins = place(np.fft.fft(np.roll(zadoff_chu(root, length), -shift)), size)
+    delay = rng.uniform(0, size)
+    spectrum *= np.exp(-2j * np.pi * np.fft.fftfreq(size, 1.0 / size) * delay / size)
+    offset = rng.uniform(-3, 3)
+    time = np.fft.ifft(spectrum) * np.exp(2j * np.pi * (offset * np.arange(size) / size + rng.uniform()))
+    return full_scale_parts(time)
+
+
+def allocation_noise(rng, size):
+    """Gaussian noise on the allocated bins, scaled so that its largest part is full scale."""
+    length = SEQUENCE_LENGTH[size]
+    spectrum, _bins = place(rng.normal(size=length) + 1j * rng.normal(size=length), size)
+    return full_scale_parts(np.fft.ifft(spectrum))
+
+
 def correlation_input(rng, size, root, delay, signal_rms, noise_rms):
     """Spectrum of a delayed preamble plus noise, times the conjugate root spectrum."""
     length = SEQUENCE_LENGTH[size]
@@ -242,6 +271,15 @@ def case_saturation(rng, timeline):
             gap = 0
 
 
+def case_headroom(rng, timeline):
+    for size in (1024, 256):
+        gap = SWITCH_DISTANCE - 1 if timeline.last_size == 1024 and size == 256 else 0
+        for frame in range(6):
+            data = preamble(rng, size) if frame < 4 else allocation_noise(rng, size)
+            timeline.add(size, False, data, gap)
+            gap = 0
+
+
 def case_reset(rng, timeline):
     # Reset in the first points of a frame, before its predecessor comes out
     timeline.add(1024, False, full_scale(rng, 1024), 0)
@@ -281,6 +319,7 @@ CASES = [
     ("gaps", case_gaps, True),
     ("switch", case_switch, True),
     ("saturation", case_saturation, True),
+    ("headroom", case_headroom, True),
     ("reset", case_reset, True),
     ("switch_too_close", case_switch_too_close, False),
 ]
