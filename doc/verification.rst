@@ -29,7 +29,7 @@ its own variables before the first clock edge, so it does not depend on
 initial values. The bench also runs in the team's simulator, in four states
 and from a random two-state start, whose command lines are in ``tools/``.
 
-The sign-off bench is the eleven entries of ``design.json``, all run on
+The sign-off bench is the twelve entries of ``design.json``, all run on
 ``rtl/`` from the repository root:
 
 .. list-table::
@@ -60,12 +60,15 @@ The sign-off bench is the eleven entries of ``design.json``, all run on
      - Zero
    * - ``+test=zero_input``
      - Zero
+   * - ``+test=headroom``
+     - Zero
 
 The first eight are release 1.1's bench. Release 1.2 added ``refused_nr``
 and ``refused_lte``, which test the refused arm. The rule now stands in
 ``rtl/prach_scheduler.sv``, and the scheduler's unit test, with its refused
 cases, runs in ``make unit``. ``zero_input`` checks that a window with no
-power is not reported as a preamble.
+power is not reported as a preamble, and ``headroom`` tests the transform's
+range on strong preambles.
 
 The bench cannot place a commit on a given ``clk`` cycle through the
 register port, so the meeting of a commit and a subframe's beat 0 is tested
@@ -331,6 +334,17 @@ Runs
        the refused occasion in root 0
      - E5
      - Refused arm (LTE), the other technology's arm
+   * - ``headroom``
+     - Every stream carries the same NR preamble (root 11, cyclic shift
+       102, samples up to 28,000) and then the same LTE preamble (root 74,
+       cyclic shift 209, about 12,000 rms), with 13 dB thresholds and four
+       windows of N_CS 34 and 209. The bursts do not overlap, so no sample
+       clips. The generator compares the model's detections with a
+       floating-point chain of exact transforms, correlation and power on
+       the same transform inputs, and stops unless the same windows are
+       detected with equal delays and every PEAK is within 0.1 dB
+     -
+     - Detection of strong preambles, transform range
    * - ``refused_lte_edge``, ``taken_lte_edge``
      - One LTE root from ``LTE_START`` 6,120 and 6,119, subframes 0 and 1
        armed. At 6,120 subframe 1's arm is refused, ``LTE_OVERRUNS`` reads
@@ -680,8 +694,9 @@ Known gaps
   last sample, at beat 35,122). The five threshold runs stay outside the
   sign-off bench for this reason. Release 1.3's clock gates and memory
   enables must not lengthen the runs, and its figure comes from its
-  sign-off run (``runs/power-02``). ``zero_input`` adds 1.8 s, in a bench
-  run whose eleven runs took 27.9 s together.
+  sign-off run (``runs/power-02``). ``zero_input`` adds about 2 s, and
+  ``headroom``, as long as one LTE occasion and its two roots need (28,333
+  beats), about 3 s.
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.
