@@ -9,6 +9,10 @@ cells = 100000
 [limits]
 ir_drop_pct = 3.0
 
+# The targets hold at the slow corner (SS, 0.63 V, 100 C), the static drop too
+[power]
+corner = "SS"
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
