@@ -155,10 +155,6 @@ proc clear_stripes {inst bottom} {
 }
 
 # Align the column on its west side
-# The register file draws about 7.6 mW in 234 um2 in the drop analysis, the
-# densest load of the block, and its nearest VDD bumps stand 25 um to the
-# west. Against the west side of the column it stands 8.4 um nearer them,
-# and its pins nearer the transform engine.
 set supply_pitch 2.7
 set widest 0.0
 foreach key {0 1 2} {
@@ -177,15 +173,32 @@ foreach key {0 1 2} {
   }
   set x [expr {$column_right - $widest}]
 
-  # Centre the register file on a VDD strap of M9
-  # The drop analysis feeds a memory at the middle of each supply stripe,
-  # and the register file's middle otherwise falls under a VSS strap, so
-  # its VDD current ran 1.2 to 3.8 um along 0.096 um M4 to the nearest
-  # stack. The M9 straps of each net repeat every 2.7 um from the core's
-  # west edge, VDD first.
+  # Stand the register file between a VDD and a VSS bump column
+  # It draws about 7.6 mW in 234 um2 in the drop analysis, the densest load
+  # of the block. The SoC's bump columns alternate VDD and VSS every 25 um,
+  # centred on the die (integration notes, Power), and the column of delay
+  # lines lies under a VSS column, 25 um east of the last VDD one. There
+  # the file's VDD current ran 17 to 25 um east along 0.4 um M8 straps, and
+  # its drop was 3.1% at the slow corner. Midway between the two columns
+  # both nets feed it from about 12 um away. Its east side keeps 16 um of
+  # rows to the core edge, so that they get taps.
   if {$key == 2} {
-    set centre [expr {$x + [width_of $inst] / 2.0}]
-    set strap [expr {$core_left + ceil(($centre - $core_left) / $supply_pitch) * $supply_pitch}]
+    set die [$block getDieArea]
+    set die_width [expr {([$die xMax] - [$die xMin]) * $to_um}]
+    set bump_columns [expr {int(($die_width - 16.0) / 25.0) + 1}]
+    set first_column [expr {[$die xMin] * $to_um + ($die_width - ($bump_columns - 1) * 25.0) / 2.0}]
+    set vdd_column [expr {$first_column + floor(($x - $first_column) / 50.0) * 50.0}]
+    set middle [expr {$vdd_column + 12.5}]
+
+    # Centre it on a VDD strap of M9
+    # The drop analysis feeds a memory at the middle of each supply stripe,
+    # so a middle under a VSS strap sends the VDD current 1.2 to 3.8 um
+    # along 0.096 um M4 to the nearest stack. The M9 straps of each net
+    # repeat every 2.7 um from the core's west edge, VDD first.
+    set strap [expr {$core_left + floor(($middle - $core_left) / $supply_pitch) * $supply_pitch}]
+    while {$core_right - $strap - [width_of $inst] / 2.0 - $halo_x < 16.0} {
+      set strap [expr {$strap - $supply_pitch}]
+    }
     set x [expr {$strap - [width_of $inst] / 2.0}]
 
     # Lower it to where most of its VDD stripes are clear of M8

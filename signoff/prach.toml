@@ -24,6 +24,9 @@ gds = "$build/results/final/prach.gds"
 # each memory's specified power to its typical-only Liberty power, which
 # charges the clock pin on every edge whatever the enable does, so it is
 # recorded as an estimate and judged by the memories' access counts instead.
+# These bounds come from typical-corner figures, while the limits now read
+# power at the slow corner, where release 1.3's layout gives 27.62 mW of
+# logic power (112.12 mW in all), so they hold as regression bounds only.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
