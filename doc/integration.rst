@@ -207,17 +207,22 @@ A centred array reaches every edge of the block with both nets, within
 fed as well as the logic. ``flow/power_sources.py`` writes the feed points
 of this array from the final DEF into the sign-off configuration. A coarser
 feed, or one at the straps' ends only, gives a larger drop. The 3% drop
-limit applies to the block and the SoC grid together, so the share left to
-the SoC is 3% less the block's figure in the sign-off report.
+limit applies to the block and the SoC grid together, at the slow corner
+(0.63 V, so 18.9 mV). The block drops 15.1 mV (2.39%) on ``VDD`` and
+11.9 mV (1.88%) on ``VSS`` at the workload's power (run fix-01), so the SoC
+grid may drop at most 3.8 mV (0.61%) on ``VDD`` and 7.0 mV (1.12%) on
+``VSS`` up to the bumps.
 
 Test
 ----
 
 Every flip-flop of the block is a scan flop (ASAP7 ``SDFHx1``, which has
-only an inverting output, so each chain inverts at every stage). The 12
-chains are stitched by the layout flow after the clock tree, in the order of
-the clock-tree leaves, and none mixes the two clocks, so no chain has a
-lockup latch.
+only an inverting output, so each chain inverts at every stage), except the
+19 flops of the seven synchronizers: the two reset synchronizers and the
+five handshake synchronizers of the register file. The 12 chains are
+stitched by the layout flow after the clock tree, in the order of the
+clock-tree leaves, and none mixes the two clocks, so no chain has a lockup
+latch. No chain starts or ends on a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -228,11 +233,11 @@ lockup latch.
      - Ports
    * - 0 to 10
      - ``clk``
-     - 2,690
+     - 2,690 (chains 0, 2, 5 and 8: 2,689)
      - ``scan_in[0]`` to ``scan_in[10]``, ``scan_out[0]`` to ``scan_out[10]``
    * - 11
      - ``reg_clk``
-     - 1,194
+     - 1,190
      - ``scan_in[11]``, ``scan_out[11]``
 
 Drive ``test_mode`` high for the whole test. It bypasses both reset
@@ -248,8 +253,8 @@ chain of the final netlist.
 Releases
 --------
 
-Three releases of the block exist. Each builds and signs off from its own
-commit, and the head builds release 1.3.
+Four releases of the block exist. Each builds and signs off from its own
+commit, and the head builds release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +278,15 @@ commit, and the head builds release 1.3.
      - Release 1.2's function, placed and routed anew from ``rtl/`` with
        clock gates on the load-enabled register groups, at release 1.2's
        footprint
-     - ``make signoff`` at the head rebuilds it into ``build/flow`` and
-       signs it off with ``signoff/prach.toml``, which adds the power,
+     - ``make signoff`` at commit 251181f rebuilds it into ``build/flow``
+       and signs it off with ``signoff/prach.toml``, which adds the power,
        cell count and area goals of the release
+   * - 1.4
+     - Release 1.3 with four faults mended in the RTL and the flow, placed
+       and routed anew at the same footprint, with the register file of the
+       128-point delay line moved for the static drop at the slow corner
+     - ``make signoff`` at the head rebuilds it into ``build/flow`` and
+       signs it off with ``signoff/prach.toml``
 
 Release 1.2 changes one behaviour. In release 1.1, an arm of a technology
 that came while that technology's capture still ran (an occasion running
@@ -314,6 +325,31 @@ engine runs. These are what changes for the SoC:
   do not depend on accesses, so the memories' saving shows in their access
   counts (3,735,195 accesses of the 14 memories in release 1.2's
   ``workload`` run, 727,032 in release 1.3's), not in ``power_mw``.
+
+Release 1.4 mends four faults of release 1.3 and judges the static drop at
+the slow corner. These are what changes for the SoC:
+
+* The forward transform halves in its first six stages at both sizes
+  (:doc:`transform`, Scaling and rounding), so that no stage saturates for
+  wideband input up to full scale. Release 1.3 saturated inside the
+  transform for strong preambles well under full scale and reported false
+  detections half a transform from the true peak. The forward gain is half
+  of release 1.3's at 1,024 points and a quarter at 256 points, so PEAK and
+  NOISE read about a quarter of release 1.3's values for LTE and a
+  sixteenth for NR. A threshold is a ratio of the two and keeps its meaning.
+* A window whose PEAK is 0 is detected only at a threshold of 0, so an
+  idle or quiet antenna set no longer reports a preamble in every window.
+* A commit's configuration reaches the ``clk`` side one cycle later than in
+  release 1.3, at the edge at which its frame load takes effect, so a
+  subframe never opens with the configuration of one commit and the frame
+  number of another (:doc:`interface`, Frame numbering).
+* Every flop of the seven synchronizers is off the scan chains, so chain 11
+  is four flops shorter and the ``clk`` chains hold 2,689 or 2,690 flops
+  (Test).
+* The abstract, the pins and the power grid are release 1.3's. The register
+  file of the 128-point delay line stands about 9 um west of the east edge,
+  between a ``VDD`` and a ``VSS`` bump column, and the drop is judged at
+  the slow corner (Power).
 
 Known limits
 ------------

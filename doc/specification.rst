@@ -251,9 +251,10 @@ the port buffers and the placement repair. At 53% that needs a core of
 of it used) and the die is 344.736 um by 215.460 um, so ``die_area_um2`` is
 74,277. ``flow/outline.mk`` holds these figures, and the clock tree and hold
 buffers raise the final utilization above 53%. Release 1.3 keeps this
-outline. Its clock gates replace the enable multiplexers, so its placed
-design takes 49.6% of the core and its final layout 50.8%, and the placed
-layout check fails only a design that fills more than 55%.
+outline, and so does release 1.4. Their clock gates replace the enable
+multiplexers, so the placed design takes 49.6% of the core and the final
+layout 50.8%, and the placed layout check fails only a design that fills
+more than 55%.
 
 .. code-block:: text
 
@@ -274,8 +275,10 @@ macros across the full core width of 340.416 um, and its six pin channels
 are 26.0 to 26.4 um wide, with room for the hold buffers of the macro
 inputs. The read select sits below the
 middle of the row. The profile is at the east end of the row beside the
-detector, and the three delay-line macros stand in a column at the east edge
-beside the transform engine. The front end sits above the sample pins, the
+detector, and the delay-line macros stand in a column at the east edge
+beside the transform engine, the register file of the 128-point line
+(D128) at its foot and about 9 um west of the edge, between two bump
+columns (Power and clock tree). The front end sits above the sample pins, the
 detector above the report pins, and the register file at the west edge
 beside its pins. Signals route on M1 to M7.
 
@@ -299,21 +302,27 @@ Every stack keeps to four cuts a row, so that its pads meet the width rules
 of M5 and M7.
 
 A stack from a memory stripe has a single V5 cut (11.8 ohm), so a memory's
-drop depends mostly on how many stacks its stripes get. The register file of
-the 128-point delay line is the densest load of the block, so it is aligned
-to the mesh within the column: its middle is centred on a
-``VDD`` strap of M9, and it is set at the height (on the 0.048 um M4 track
-grid) where most of its 18 ``VDD`` stripes lie at least 0.3 um from every M8
-strap centre, 13 of them in the layout. Each such stripe gets a stack at
-every ``VDD`` strap of M9 that crosses it.
+drop depends mostly on how many stacks its stripes get and on how far its
+current runs along the mesh. The register file of the 128-point delay line
+is the densest load of the block (about 7.6 mW in 234 um2 in the drop
+analysis). It stands below the column, shifted west so that its middle lies
+on the ``VDD`` strap of M9 nearest the point midway between the last ``VDD``
+bump column and the ``VSS`` bump column over the delay lines, 12.5 um from
+each, with 16 um of rows left to the core's east edge. It is set at the
+height (on the 0.048 um M4 track grid) where most of its 18 ``VDD`` stripes
+lie at least 0.3 um from every M8 strap centre, 13 of them in the layout.
+Each such stripe gets a stack at every ``VDD`` strap of M9 that crosses it.
 
 The static drop is at most 3% of the supply on each rail, at the workload's
 power with 3.0 mW for each 256x128 macro, 2.0 mW for the 256x64 and 1.5 mW
-for each of the other two. The sign-off analysis runs at the typical corner
-(0.7 V, so 21 mV), fed by the bump array that the integration notes (Power)
-describe. The M8 and M9 straps have 0.401 ohm a square there, so a 0.8 um
-M9 strap has 0.5 ohm/um and a 0.4 um M8 strap 1.0 ohm/um, and a memory's
-current must reach a bump over a few tens of micrometres at most.
+for each of the other two. The sign-off analysis runs at the slow corner
+(SS, 0.63 V, 100 C), where every target of the block is set, so the limit
+is 18.9 mV. It is fed by the bump array that the integration notes (Power)
+describe. Release 1.4 drops 15.1 mV (2.39%) on ``VDD`` and 11.9 mV (1.88%)
+on ``VSS`` there, both worst at the register file (run fix-01). The M8 and
+M9 straps have 0.401 ohm a square, so a 0.8 um M9 strap has 0.5 ohm/um and
+a 0.4 um M8 strap 1.0 ohm/um, and a memory's current must reach a bump over
+a few tens of micrometres at most.
 
 The macros' clock pins are sinks of the register tree, each driven by a
 buffer in its pin channel beside the pin and balanced against the registers
@@ -336,8 +345,8 @@ There are two kinds of gate. The twelve coarse gates below are instantiated
 in the RTL (``prach_clock_gate``) and stop whole pipelines while they are
 idle. Below them, and in the units that have no coarse gate, synthesis puts
 a gate on every group of 8 to 64 register bits that share a load enable,
-and the gate is placed beside its registers. On release 1.3's netlist these
-fine gates are 378, for 18,679 bits. They stop the front end's time-shared
+and the gate is placed beside its registers. On release 1.4's netlist these
+fine gates are 379, for 18,679 bits. They stop the front end's time-shared
 registers, which load at most once a beat: the decimator's accumulator rings
 (the stage-2 ring shifts in 4 of the 36 cycles of a beat), the
 interpolator's input windows and the mixer's beat queue, one channel at a
@@ -455,9 +464,10 @@ units.
 
 From release 1.3 on, the clock gates that synthesis infers take the place
 of the enable multiplexers of the registers behind them, and the RTL
-synthesizes to 101,256 cells by the sign-off count (30,794 flip-flops and
-390 clock gates). The goals of release 1.3 hold the count at or below
-release 1.2's 118,429 and the placed cell area at or below its 21,735 um2.
+synthesizes to 101,528 cells by the sign-off count in release 1.4 (30,795
+flip-flops and 391 clock gates). The goals of release 1.3 hold the count at
+or below release 1.2's 118,429 and the placed cell area at or below its
+21,735 um2.
 
 RTL freeze
 ----------
@@ -477,3 +487,10 @@ delay-line memories take the engine gate's enable, because release 1.2's
 power report shows them accessed in every cycle while the engine is idle
 (``runs/power-01-baseline.rst``). The clock gates that synthesis infers
 change the netlist, not the RTL. The outline stays as frozen.
+
+Release 1.4 changes the RTL in three places, each for a failing test
+(``runs/fix-01-release-1.4.rst``). The forward transform halves in its
+first six stages, the detector no longer detects a window whose peak is 0
+at a threshold above 0, and the ``clk`` side of ``prach_regs`` loads the
+configuration one cycle after it takes a commit, at the edge at which the
+frame load takes effect.

@@ -575,7 +575,7 @@ alone with::
 
    signoff run signoff/prach.toml --only mutants --out build/mutants-dev/run -j 4
 
-Each of the four survivors (18, 21, 97 and 108) was traced to the logic it changes. None of them
+Each of the four survivors (18, 21, 97 and 107) was traced to the logic it changes. None of them
 changes a port in any run that keeps the interface specification's rules,
 so no run of the bench can catch them. The verdicts rest on reading the RTL.
 A sequential equivalence proof of mutant 18 over the mixer and decimator was
@@ -606,7 +606,7 @@ equivalence proof runs out of time, as the table gives.
        inverted
      - Equivalent
      - Argument below
-   * - 108
+   * - 107
      - ``prach_accumulator``, line 135: ``capture_active`` resets to 1
      - Equivalent
      - Argument below
@@ -650,7 +650,7 @@ window always follows a lane whose last position is in that window and is
 not a window edge. The window outputs of the scan carry the stale values
 only while ``window_valid`` is low.
 
-Mutant 108 is cleared by the next ``capture_start``. After a ``clk`` reset
+Mutant 107 is cleared by the next ``capture_start``. After a ``clk`` reset
 the interpolator has no grid and sends no NR sample until an align starts
 one, and the reset frees the accumulator, so the scheduler raises
 ``capture_start`` with that align, before the first NR sample reaches the
@@ -685,18 +685,20 @@ Known gaps
   has no run.
 * A refused slot whose ``NR_REPEAT.OCCASIONS`` is 0 or 7, outside the
   specified range, is not tested.
-* The design file gives the bench's runs 40 s together. Release 1.2's ten
-  took 51 s in run eco-02, and 51 to 64 s on a loaded machine: 43 to 50 s
-  for release 1.1's eight runs, and 5 to 8 s for each refused run. Each
-  refused run is as long as its case needs. It must pass the next
-  subframe's beat 0, about 31,000 beats in, and then wait for the running
-  occasion's report (``refused_nr`` ends 247 beats after its occasion's
-  last sample, at beat 35,122). The five threshold runs stay outside the
-  sign-off bench for this reason. Release 1.3's clock gates and memory
-  enables must not lengthen the runs, and its figure comes from its
-  sign-off run (``runs/power-02``). ``zero_input`` adds about 2 s, and
-  ``headroom``, as long as one LTE occasion and its two roots need (28,333
-  beats), about 3 s.
+* The design file gives the bench's runs 40 s together. The twelve runs
+  took 32.7 s in release 1.4's sign-off run (fix-01). The same ten runs of
+  release 1.3 took 49 to 58 s in its sign-off runs on a more heavily loaded
+  machine, so the figure depends on the load. Each refused run is as long
+  as its case needs. It must pass the next subframe's beat 0, about 31,000
+  beats in, and then wait for the running occasion's report
+  (``refused_nr`` ends 247 beats after its occasion's last sample, at beat
+  35,122). The five threshold runs stay outside the sign-off bench for this
+  reason. ``zero_input`` adds about 2 s, and ``headroom``, as long as one
+  LTE occasion and its two roots need (28,333 beats), about 3 s.
+* The 256-point forward gain of 1/64 brings the correlation noise of a
+  quiet input (about 60 rms) close to the inverse transform's rounding
+  noise. The detection margin that this costs there was estimated at 2 to
+  3 dB against the exact chain, and no run measures it.
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.
