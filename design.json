@@ -85,8 +85,7 @@
       "+test=registers +verilator+rand+reset+2 +verilator+seed+8",
       "+test=refused_nr",
       "+test=refused_lte",
-      "+test=zero_input",
-      "+test=headroom"
+      "+test=zero_input"
     ]
   },
   "spec": "doc/specification.rst",

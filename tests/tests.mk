@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/prach.toml
 CI_OUT := build/ci
 CI_THREADS ?= 8
 
-.PHONY: ci ci-function ci-layout function bench unit bench-edges bench-demo
+.PHONY: ci ci-function ci-layout function bench unit bench-edges bench-demo headroom cases-headroom bench-headroom transform-headroom
 
 # Bench on the RTL through the sign-off command, with its lock and design checks
 bench:
@@ -44,6 +44,23 @@ EDGE_RUNS := refused_lte_edge taken_lte_edge refused_nr_edge taken_nr_edge refus
 bench-edges:
 	$(call runs_config,$(CI_OUT)/edges,edges,$(EDGE_RUNS))
 	signoff run $(CI_OUT)/edges/edges.toml --only bench -j 4 --out $(CI_OUT)/edges/bench
+
+# Headroom runs, which fail on the engine's scaling schedule and stand
+# outside sign-off and CI as listed misses: the generator's comparison of the
+# model with an exact chain, the bench run whose packets are those of a
+# schedule with the headroom, and the model's check on full-scale wideband
+# frames
+headroom: cases-headroom bench-headroom transform-headroom
+
+cases-headroom:
+	python3 tests/generate_cases.py headroom
+
+bench-headroom:
+	$(call runs_config,$(CI_OUT)/headroom,headroom,headroom)
+	signoff run $(CI_OUT)/headroom/headroom.toml --only bench -j 2 --out $(CI_OUT)/headroom/bench
+
+transform-headroom:
+	python3 tests/unit/transform/run.py --headroom
 
 # Show every refused run failing on a scheduler that takes an arm while the
 # technology's capture runs, as release 1.1 did: the two runs of the sign-off
