@@ -81,6 +81,27 @@ def check_model(results):
         results.record("model output order %d" % size, ok)
 
 
+def saturates(data, size):
+    """Whether any stage or twiddle multiplier saturates on this forward frame."""
+    ranges = []
+    transform.transform_positions(np.real(data), np.imag(data), size, False, ranges)
+    return any(low < transform.POINT_MIN or high > transform.POINT_MAX for _label, low, high in ranges)
+
+
+def safe_scale(data, size):
+    """Largest fraction of this frame's own scale, to 1/1,024, at which no stage saturates."""
+    low, high = 0.0, 1.0
+    if not saturates(data, size):
+        return high
+    for _ in range(10):
+        middle = (low + high) / 2
+        if saturates(np.round(data * middle), size):
+            high = middle
+        else:
+            low = middle
+    return low
+
+
 def check_headroom(results):
     """Full-scale preambles and allocation noise: no stage saturates, and the error stays in bounds."""
     rng = np.random.default_rng(11)
@@ -89,8 +110,12 @@ def check_headroom(results):
         saturated = []
         highest = (0, "")
         errors = []
+        safe = (1.0, 0.0)
         for frame in range(HEADROOM_FRAMES):
             data = vectors.preamble(rng, size) if frame % 4 else vectors.allocation_noise(rng, size)
+            fraction = safe_scale(data, size)
+            rms = float(np.sqrt(np.mean(np.abs(data) ** 2 / 2))) * fraction
+            safe = min(safe, (fraction, rms))
             ranges = []
             transform.transform_positions(np.real(data), np.imag(data), size, False, ranges)
             for label, low, high in ranges:
@@ -108,6 +133,8 @@ def check_headroom(results):
                        % (HEADROOM_FRAMES, highest[0], highest[1], len(saturated), rms, peak))
         for line in saturated[:5]:
             print("  saturated: " + line)
+        print("  no stage saturates below %.1f%% of full scale in any frame (%.0f rms a part)"
+              % (100 * safe[0], safe[1]))
 
 
 def lint(results):
