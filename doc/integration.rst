@@ -209,7 +209,7 @@ of this array from the final DEF into the sign-off configuration. A coarser
 feed, or one at the straps' ends only, gives a larger drop. The 3% drop
 limit applies to the block and the SoC grid together, at the slow corner
 (0.63 V, so 18.9 mV). The block drops 15.1 mV (2.39%) on ``VDD`` and
-11.9 mV (1.88%) on ``VSS`` at the workload's power (run fix-01), so the SoC
+11.9 mV (1.88%) on ``VSS`` at the workload's power (run fix-02), so the SoC
 grid may drop at most 3.8 mV (0.61%) on ``VDD`` and 7.0 mV (1.12%) on
 ``VSS`` up to the bumps.
 
@@ -282,7 +282,7 @@ commit, and the head builds release 1.4.
        and signs it off with ``signoff/prach.toml``, which adds the power,
        cell count and area goals of the release
    * - 1.4
-     - Release 1.3 with four faults mended in the RTL and the flow, placed
+     - Release 1.3 with three faults mended in the RTL and the flow, placed
        and routed anew at the same footprint, with the register file of the
        128-point delay line moved for the static drop at the slow corner
      - ``make signoff`` at the head rebuilds it into ``build/flow`` and
@@ -326,17 +326,9 @@ engine runs. These are what changes for the SoC:
   counts (3,735,195 accesses of the 14 memories in release 1.2's
   ``workload`` run, 727,032 in release 1.3's), not in ``power_mw``.
 
-Release 1.4 mends four faults of release 1.3 and judges the static drop at
+Release 1.4 mends three faults of release 1.3 and judges the static drop at
 the slow corner. These are what changes for the SoC:
 
-* The forward transform halves in its first six stages at both sizes
-  (:doc:`transform`, Scaling and rounding), so that no stage saturates for
-  wideband input up to full scale. Release 1.3 saturated inside the
-  transform for strong preambles well under full scale and reported false
-  detections half a transform from the true peak. The forward gain is half
-  of release 1.3's at 1,024 points and a quarter at 256 points, so PEAK and
-  NOISE read about a quarter of release 1.3's values for LTE and a
-  sixteenth for NR. A threshold is a ratio of the two and keeps its meaning.
 * A window whose PEAK is 0 is detected only at a threshold of 0, so an
   idle or quiet antenna set no longer reports a preamble in every window.
 * A commit's configuration reaches the ``clk`` side one cycle later than in
@@ -364,6 +356,13 @@ Known limits
 * Every release: an occasion that has not started by the next arm of its
   technology that is taken is dropped without a count, so keep every
   occasion's start within its subframe or slot.
+* Every release: the forward transform saturates for strong wideband input
+  well under full scale. A preamble of 12,000 rms on every stream (largest
+  part about 18,400) is reported once more, 512 delay positions from its
+  true peak, where it reads as a preamble of another cyclic shift, and at
+  256 points a preamble near full scale reads about 1.8 dB low.
+  :doc:`transform` (Scaling and rounding) gives the input levels below
+  which no stage saturates.
 * Releases 1.2 and 1.3: an NR arm whose beat 0 comes 7 beats after the last input
   beat that the running occasion needs is taken with beats on their grid,
   but can be refused when beats arrive far off it. Either outcome is

@@ -319,7 +319,7 @@ for each of the other two. The sign-off analysis runs at the slow corner
 (SS, 0.63 V, 100 C), where every target of the block is set, so the limit
 is 18.9 mV. It is fed by the bump array that the integration notes (Power)
 describe. Release 1.4 drops 15.1 mV (2.39%) on ``VDD`` and 11.9 mV (1.88%)
-on ``VSS`` there, both worst at the register file (run fix-01). The M8 and
+on ``VSS`` there, both worst at the register file (run fix-02). The M8 and
 M9 straps have 0.401 ohm a square, so a 0.8 um M9 strap has 0.5 ohm/um and
 a 0.4 um M8 strap 1.0 ohm/um, and a memory's current must reach a bump over
 a few tens of micrometres at most.
@@ -488,9 +488,10 @@ power report shows them accessed in every cycle while the engine is idle
 (``runs/power-01-baseline.rst``). The clock gates that synthesis infers
 change the netlist, not the RTL. The outline stays as frozen.
 
-Release 1.4 changes the RTL in three places, each for a failing test
-(``runs/fix-01-release-1.4.rst``). The forward transform halves in its
-first six stages, the detector no longer detects a window whose peak is 0
-at a threshold above 0, and the ``clk`` side of ``prach_regs`` loads the
-configuration one cycle after it takes a commit, at the edge at which the
-frame load takes effect.
+Release 1.4 changes the RTL in two places, each for a failing test
+(``runs/fix-02-release-1.4.rst``). The detector no longer detects a window
+whose peak is 0 at a threshold above 0, and the ``clk`` side of
+``prach_regs`` loads the configuration one cycle after it takes a commit,
+at the edge at which the frame load takes effect. The transform keeps
+release 1.3's scaling, whose headroom falls short for strong wideband input
+(:doc:`transform`, Scaling and rounding).
