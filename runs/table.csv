@@ -45,7 +45,8 @@ rel-13,frozen RTL (DECIM_MULTIPLIERS 6),make signoff from a clean checkout of co
 power-02a,release 1.3 RTL (clock gates inferred on groups of 8 to 64 bits; delay lines enabled by the engine),make gds on the working tree; signoff slack clocks electrical (PASS) and power (logic 32.259 mW),+16.0 (SS func),0.0,+1.48 (FF),,not run,36534 (50.83%),runs/power-02-clock-gating.rst
 power-02,release 1.3 RTL (clock gates inferred on groups of 8 to 64 bits; delay lines enabled by the engine),make signoff from a clean checkout of commit 034741a (SIGNOFF FAIL on gatesim alone: the final netlist's reset run had no verdict in 20 minutes; own checks PASS),+16.0 (SS func),0.0,+1.48 (FF),,0 router; 0 DRC,36534 (50.83%),runs/power-02-clock-gating.rst
 power-03,release 1.3 RTL (clock gates inferred on groups of 8 to 64 bits; delay lines enabled by the engine),make signoff from a clean checkout of commit 251181f with patience 8 (SIGNOFF PASS; own checks PASS; final DEF identical to power-02),+16.0 (SS func),0.0,+1.48 (FF),,0 router; 0 DRC,36534 (50.83%),runs/power-02-clock-gating.rst
-ir-01,release 1.3 layout rebuilt from commit 7c5e2c4,signoff power and ir at SS (ir FAIL: VDD 3.10% at the register file; VSS 1.36%),,,,,not run,,runs/fix-01-release-1.4.rst
-ir-02a,release 1.4 RTL with the register file on the VDD bump row (trial),place; static drop at SS with release 1.3's instance power (VDD 3.03%; VSS 2.78%),,,,,not run,,runs/fix-01-release-1.4.rst
-ir-02b,release 1.4 RTL with the register file between the bump columns (trial),place; static drop at SS with release 1.3's instance power (VDD 2.39%; VSS 1.88%),,,,,not run,,runs/fix-01-release-1.4.rst
-fix-01,release 1.4 RTL (forward transform halving in six stages; zero-peak rule; commit aligned with the frame load; synchronizers off the chains),make signoff from a clean checkout of commit ba3a787 (SIGNOFF PASS; own checks PASS; VDD 2.39% and VSS 1.88% at SS),+21.8 (SS func),0.0,+5.0 (FF shift),,0 router; 0 DRC,36502 (50.78%),runs/fix-01-release-1.4.rst
+ir-01,release 1.3 layout rebuilt from commit 7c5e2c4,signoff power and ir at SS (ir FAIL: VDD 3.10% at the register file; VSS 1.36%),,,,,not run,,runs/fix-01-four-faults.rst
+ir-02a,release 1.4 RTL with the register file on the VDD bump row (trial),place; static drop at SS with release 1.3's instance power (VDD 3.03%; VSS 2.78%),,,,,not run,,runs/fix-01-four-faults.rst
+ir-02b,release 1.4 RTL with the register file between the bump columns (trial),place; static drop at SS with release 1.3's instance power (VDD 2.39%; VSS 1.88%),,,,,not run,,runs/fix-01-four-faults.rst
+fix-01,commit ba3a787 RTL (forward transform halving in six stages; zero-peak rule; commit aligned with the frame load; synchronizers off the chains),make signoff from a clean checkout of commit ba3a787 (SIGNOFF PASS without the lock; own checks PASS; VDD 2.39% and VSS 1.88% at SS; CI refused it on lock),+21.8 (SS func),0.0,+5.0 (FF shift),,0 router; 0 DRC,36502 (50.78%),runs/fix-01-four-faults.rst
+fix-02,release 1.4 RTL (release 1.3's transform scaling; zero-peak rule; commit aligned with the frame load; synchronizers off the chains),make signoff from a clean checkout of commit b65339a with the lock beside it (SIGNOFF PASS; own checks PASS; VDD 2.39% and VSS 1.88% at SS),+24.9 (SS func),0.0,+7.8 (FF shift),,0 router; 0 DRC,36504 (50.79%),runs/fix-02-release-1.4.rst

@@ -1,12 +1,13 @@
-Fix-01: four design faults and the drop at the slow corner (release 1.4)
-========================================================================
+Fix-01: four design faults and the drop at the slow corner
+==========================================================
 
 Release 1.3 had four faults, each with a case that fails on it, and its
 static drop had been judged at the typical corner, where the sign-off
 check runs by default, while the requirements set every target at the slow
-corner. Release 1.4 mends the four faults in ``rtl/`` and the flow, and is
-placed, routed and signed off anew at release 1.3's footprint, with the
-drop judged at SS, 0.63 V, 100 C.
+corner. Commit ba3a787 mends the four faults in ``rtl/`` and the flow, and
+this run placed, routed and signed it off anew at release 1.3's footprint,
+with the drop judged at SS, 0.63 V, 100 C. It did not become release 1.4
+(Outcome, below).
 
 The faults
 ----------
@@ -186,3 +187,19 @@ the lock takes them. DRC ran on 154 of the 770 windows, as the command
 samples them. The NR sensitivity that the lower 256-point gain costs at low
 input noise (about 2 to 3 dB where the input noise is near 60 rms) was
 estimated, not run.
+
+Outcome
+-------
+
+Continuous integration, which has the lock folder beside its checkout,
+refused the commit:
+
+.. code-block:: text
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 15 of 62 locked files are missing or changed: tests/cases/backpressure/expect.hex, tests/cases/fullscale/expect.hex, tests/cases/overrun/expect.hex, tests/cases/preempt/expect.hex, tests/cases/refused_after_overrun/expect.hex and 10 more
+
+The locked cases keep release 1.3's packets, and every mend of the
+transform's headroom changes them, so release 1.4 keeps release 1.3's
+transform scaling and mends the other three faults
+(``runs/fix-02-release-1.4.rst``).
