@@ -134,9 +134,19 @@ slack with ideal clocks was -143.3 ps, in the decimator's multipliers,
 where fix-01's trial had -7.9 ps. The tree and the repairs after it close
 every end, as above.
 
-Run fix-03, ``make signoff THREADS=8 SIGNOFF_JOBS=10`` without ``--record``
-on a clean checkout of commit a49275a, which holds this run's figures in
-``runs/signoff.csv``, had not ended when this record was written.
+Run fix-03 is ``make signoff THREADS=8 SIGNOFF_JOBS=10`` without
+``--record`` on a clean checkout of commit a49275a, which holds this run's
+figures in ``runs/signoff.csv``, with the lock folder beside it. Its final
+DEF and netlist are identical to fix-02's, and it gave:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks and the known-data run passed again, so commit a49275a is
+release 1.4.
 
 Not checked: DRC ran on 154 of the 770 windows in each of the two draws.
 The headroom tests fail, as listed above.

@@ -38,7 +38,7 @@ limits.
 
 | Release | Commit | Build | Sign-off |
 |---|---|---|---|
-| 1.4 | a49275a | `make signoff` at the commit: RTL of the three mends, synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the locked limits, which judge the drop at SS | run fix-02: `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` from a clean checkout of commit b65339a (the same flow inputs), with the lock folder beside it: SIGNOFF PASS (28 passed, 6 with nothing to judge), `lock` passed, every goal met, own checks PASS, known-data run on the final netlist PASS; `rtl` noted that 932 of 94,299 compare points rest on 20,000 random cycles. Run fix-03, `make signoff THREADS=8 SIGNOFF_JOBS=10` without `--record` on a clean checkout of a49275a with the lock folder beside it, had not ended when this README was written. |
+| 1.4 | a49275a | `make signoff` at the commit: RTL of the three mends, synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the locked limits, which judge the drop at SS | run fix-02: `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` from a clean checkout of commit b65339a (the same flow inputs), with the lock folder beside it: SIGNOFF PASS (28 passed, 6 with nothing to judge), `lock` passed, every goal met, own checks PASS, known-data run on the final netlist PASS; `rtl` noted that 932 of 94,299 compare points rest on 20,000 random cycles. Run fix-03, `make signoff THREADS=8 SIGNOFF_JOBS=10` without `--record` on a clean checkout of a49275a with the lock folder beside it: SIGNOFF PASS (29 passed, `lock` and `record` among them; 5 with nothing to judge), own checks PASS, known-data run PASS, final DEF and netlist identical to fix-02's. |
 | 1.3 | 251181f | `make signoff` at the commit: synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the release's power, cell and area goals | run power-03: `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` from a clean checkout of commit 251181f: SIGNOFF PASS (27 passed, 7 with nothing to judge) with the drop judged at the typical corner; at SS its drop on `VDD` is 3.10% (run ir-01), over the limit |
 | 1.2 | 97f2b7a | `make eco-signoff` at the commit: release 1.1's routed layout with 172 gates added by the ECO script | run eco-02 from a clean checkout of the commit, `signoff/prach-eco.toml`: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS |
 | 1.1 | 78a17e0 | `make signoff` at the commit (layout of commit cdca9fc) | run flow-09: SIGNOFF PASS, own checks PASS, `--release` PASS; run rel-13 at commit 97f2b7a, `make signoff`: SIGNOFF PASS, own checks PASS, final DEF identical to flow-09's |
@@ -103,8 +103,8 @@ run, with power and drop at SS. Run records are in [runs/](runs/).
 
 ## State
 
-Release 1.4 is signed off (run fix-02), with the static drop judged at the
-slow corner. Release 1.3 (commit 251181f, run power-03) was signed off with
+Release 1.4 is signed off at commit a49275a (runs fix-02 and fix-03), with
+the static drop judged at the slow corner. Release 1.3 (commit 251181f, run power-03) was signed off with
 the drop at the typical corner and misses it at SS (3.10% on `VDD`, run
 ir-01). Release 1.2 is signed off at commit 97f2b7a (run eco-02), and
 release 1.1 at commit cdca9fc (run flow-09) and again at 97f2b7a (run
