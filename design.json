@@ -85,7 +85,8 @@
       "+test=registers +verilator+rand+reset+2 +verilator+seed+8",
       "+test=refused_nr",
       "+test=refused_lte",
-      "+test=zero_input"
+      "+test=zero_input",
+      "+test=headroom"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,12 @@ import numpy as np
 POINT_MAX = 32767
 POINT_MIN = -32768
 
+# A forward frame halves in the first six stages that it passes, stages 1 to
+# 6 at 1,024 points and 3 to 8 at 256 points, for a gain of 1/64. An inverse
+# frame halves in every stage.
+FORWARD_HALVINGS = 6
+FORWARD_GAIN = 2.0 ** -FORWARD_HALVINGS
+
 # Twiddle table: one octant at 1,024-point resolution, rounded half up
 TWIDDLE_AMPLITUDE = 32767
 TABLE_POINTS = 1024
@@ -125,9 +131,8 @@ def first_stage(size):
 
 
 def halves(stage, size, inverse):
-    """Whether engine stage 1 to 10 halves: the first of each pair forward, every one inverse."""
-    check_size(size)
-    return bool(inverse) or stage % 2 == 1
+    """Whether engine stage 1 to 10 halves in a frame of this size and direction."""
+    return bool(inverse) or stage - first_stage(size) < FORWARD_HALVINGS
 
 
 def butterfly_first(real, imag, span, shift):
@@ -222,7 +227,7 @@ def transform_parts(real, imag, size, inverse):
 def transform(data, size, inverse):
     """Transform one frame of N complex integer points in natural order.
 
-    The forward transform is sum x[n] exp(-j 2 pi n k / N) / sqrt(N), the
+    The forward transform is sum x[n] exp(-j 2 pi n k / N) / 64, the
     inverse the same with the + sign and divided by N, each as the engine
     rounds it. The result is a complex128 array in natural bin order whose
     parts are integers.
@@ -242,7 +247,7 @@ def reference(data, size, inverse):
     data = np.asarray(data, dtype=np.complex128)
     if inverse:
         return np.fft.ifft(data)
-    return np.fft.fft(data) / np.sqrt(size)
+    return np.fft.fft(data) * FORWARD_GAIN
 
 
 def table_module():

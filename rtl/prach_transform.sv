@@ -89,8 +89,8 @@ module prach_transform
   logic [31:0] quarter_data;
 
   prach_transform_butterfly #(
-    .DELAY  (512),
-    .SECOND (1'b0)
+    .DELAY (512),
+    .STAGE (1)
   ) u_butterfly_512 (
     .clk           (engine_clk),
     .memory_clk    (clk),
@@ -107,8 +107,8 @@ module prach_transform
   );
 
   prach_transform_butterfly #(
-    .DELAY  (256),
-    .SECOND (1'b1)
+    .DELAY (256),
+    .STAGE (2)
   ) u_butterfly_256 (
     .clk           (engine_clk),
     .memory_clk    (clk),
@@ -193,8 +193,8 @@ module prach_transform
     logic [31:0] turned_data;
 
     prach_transform_butterfly #(
-      .DELAY  (128 >> (2 * p)),
-      .SECOND (1'b0)
+      .DELAY (128 >> (2 * p)),
+      .STAGE (3 + 2 * p)
     ) u_first (
       .clk           (engine_clk),
       .memory_clk    (clk),
@@ -211,8 +211,8 @@ module prach_transform
     );
 
     prach_transform_butterfly #(
-      .DELAY  (64 >> (2 * p)),
-      .SECOND (1'b1)
+      .DELAY (64 >> (2 * p)),
+      .STAGE (4 + 2 * p)
     ) u_second (
       .clk           (engine_clk),
       .memory_clk    (clk),

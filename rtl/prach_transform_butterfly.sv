@@ -3,8 +3,8 @@
 module prach_transform_butterfly
   import prach_pkg::*;
 #(
-  parameter int DELAY  = 1,
-  parameter bit SECOND = 1'b0
+  parameter int DELAY = 1,
+  parameter int STAGE = 1
 ) (
   input  logic        clk,
   input  logic        memory_clk,
@@ -20,6 +20,13 @@ module prach_transform_butterfly
   output logic [31:0] out_data
 );
 
+  // A forward frame halves in the first six stages that it passes. Stages 1
+  // and 2 see 1,024-point frames only, and a 256-point frame enters at stage 3.
+  localparam int FORWARD_HALVINGS = 6;
+  localparam bit HALVE_1024 = STAGE <= FORWARD_HALVINGS;
+  localparam bit HALVE_256 = STAGE - 2 <= FORWARD_HALVINGS;
+
+  localparam bit SECOND = STAGE % 2 == 0;
   localparam int DELAY_BITS = $clog2(DELAY);
   localparam int COUNT_BITS = SECOND ? DELAY_BITS + 2 : DELAY_BITS + 1;
 
@@ -73,7 +80,7 @@ module prach_transform_butterfly
     end
   end
 
-  assign shift = !SECOND || tag.inverse;
+  assign shift = tag.inverse || (size == SIZE_256 ? HALVE_256 : HALVE_1024);
 
   // Butterfly on the delayed and the new point
   logic        [31:0] delayed;

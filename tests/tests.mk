@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/prach.toml
 CI_OUT := build/ci
 CI_THREADS ?= 8
 
-.PHONY: ci ci-function ci-layout function bench unit bench-edges bench-demo headroom cases-headroom bench-headroom transform-headroom
+.PHONY: ci ci-function ci-layout function bench unit cases-headroom bench-edges bench-demo
 
 # Bench on the RTL through the sign-off command, with its lock and design checks
 bench:
@@ -25,6 +25,11 @@ unit:
 	python3 tests/unit/frontend/run.py $(DECIM_MULTIPLIERS)
 	bash tests/unit/control/run.sh
 
+# Regenerate the headroom case, which stops where the model's detections
+# differ from those of the exact chain
+cases-headroom:
+	python3 tests/generate_cases.py headroom
+
 # Scratch configuration for bench runs outside the sign-off bench and its
 # time: $(call runs_config,FOLDER,NAME,RUNS,SCHEDULER), where SCHEDULER
 # replaces rtl/prach_scheduler.sv when it is given
@@ -44,23 +49,6 @@ EDGE_RUNS := refused_lte_edge taken_lte_edge refused_nr_edge taken_nr_edge refus
 bench-edges:
 	$(call runs_config,$(CI_OUT)/edges,edges,$(EDGE_RUNS))
 	signoff run $(CI_OUT)/edges/edges.toml --only bench -j 4 --out $(CI_OUT)/edges/bench
-
-# Headroom runs, which fail on the engine's scaling schedule and stand
-# outside sign-off and CI as listed misses: the generator's comparison of the
-# model with an exact chain, the bench run whose packets are those of a
-# schedule with the headroom, and the model's check on full-scale wideband
-# frames
-headroom: cases-headroom bench-headroom transform-headroom
-
-cases-headroom:
-	python3 tests/generate_cases.py headroom
-
-bench-headroom:
-	$(call runs_config,$(CI_OUT)/headroom,headroom,headroom)
-	signoff run $(CI_OUT)/headroom/headroom.toml --only bench -j 2 --out $(CI_OUT)/headroom/bench
-
-transform-headroom:
-	python3 tests/unit/transform/run.py --headroom
 
 # Show every refused run failing on a scheduler that takes an arm while the
 # technology's capture runs, as release 1.1 did: the two runs of the sign-off
@@ -85,7 +73,7 @@ ci:
 
 ci-function:
 	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory unit cases-headroom
 	$(MAKE) --no-print-directory bench-demo bench-edges
 	$(MAKE) --no-print-directory known-data known-data-demo
 

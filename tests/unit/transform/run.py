@@ -38,7 +38,7 @@ BENCH = "tests/unit/transform/transform_tb.sv"
 
 # Error of the model against the ideal transform, in output steps, for Gaussian
 # input of 2,000 steps rms in each part
-TOLERANCE = {False: {"rms": 2.0, "peak": 24.0}, True: {"rms": 1.0, "peak": 6.0}}
+TOLERANCE = {False: {"rms": 3.5, "peak": 36.0}, True: {"rms": 1.0, "peak": 6.0}}
 
 # Frames of each size in the headroom check, a quarter of them allocation noise
 HEADROOM_FRAMES = 48
@@ -133,8 +133,11 @@ def check_headroom(results):
                        % (HEADROOM_FRAMES, highest[0], highest[1], len(saturated), rms, peak))
         for line in saturated[:5]:
             print("  saturated: " + line)
-        print("  no stage saturates below %.1f%% of full scale in any frame (%.0f rms a part)"
-              % (100 * safe[0], safe[1]))
+        if safe[0] < 1.0:
+            print("  no stage saturates below %.1f%% of full scale in any frame (%.0f rms a part)"
+                  % (100 * safe[0], safe[1]))
+        else:
+            print("  no stage saturates at full scale in any frame")
 
 
 def lint(results):
@@ -211,22 +214,15 @@ def main():
                              "and the top is transform_tb, in place of Verilator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--headroom", action="store_true",
-                        help="run the model's headroom check alone")
     options = parser.parse_args()
-    results = Results()
-
-    # Run the headroom check on its own, since the engine's schedule fails it
-    if options.headroom:
-        check_headroom(results)
-        print("%d passed, %d failed" % (results.passed, results.failed))
-        return 1 if results.failed else 0
 
     build_folder = os.path.join(ROOT, "build", "transform", "unit",
                                 "listed" if options.simulator else "verilator")
     os.makedirs(build_folder, exist_ok=True)
+    results = Results()
 
     check_model(results)
+    check_headroom(results)
     lint(results)
 
     if options.simulator:
