@@ -13,9 +13,9 @@ The forward transform is
 
 .. math::
 
-   X[k] = \frac{1}{\sqrt{N}} \sum_{n=0}^{N-1} x[n] \, e^{-j 2 \pi n k / N}
+   X[k] = \frac{1}{64} \sum_{n=0}^{N-1} x[n] \, e^{-j 2 \pi n k / N}
 
-and the inverse has the + sign and the factor 1/N in place of 1/sqrt(N). Both
+and the inverse has the + sign and the factor 1/N in place of 1/64. Both
 run on the same hardware. An inverse frame has I and Q swapped at the input
 and again at the output, which turns the forward transform into the inverse
 one, so the twiddles and the -j rotations never change with the direction.
@@ -61,7 +61,7 @@ merge register ahead of stage 3.
      - Second butterfly
      - 256
      - 128x64 SRAM
-     - no
+     - yes
      - yes
      - 257
    * - W1024
@@ -89,7 +89,7 @@ merge register ahead of stage 3.
      - Second butterfly
      - 64
      - Flip-flops
-     - no
+     - yes
      - yes
      - 65
    * - W256
@@ -103,7 +103,7 @@ merge register ahead of stage 3.
      - Butterflies
      - 32, 16
      - Flip-flops
-     - 5 yes, 6 no
+     - yes
      - yes
      - 33, 17
    * - W64
@@ -117,7 +117,7 @@ merge register ahead of stage 3.
      - Butterflies
      - 8, 4
      - Flip-flops
-     - 7 yes, 8 no
+     - 256 points only
      - yes
      - 9, 5
    * - W16
@@ -131,7 +131,7 @@ merge register ahead of stage 3.
      - Butterflies
      - 2, 1
      - Flip-flops
-     - 9 yes, 10 no
+     - no
      - yes
      - 3, 2
    * - Output
@@ -184,11 +184,11 @@ Scaling and rounding
      - Stages that halve
      - Gain
    * - 1,024 forward
-     - 1, 3, 5, 7, 9
-     - 1/32
+     - 1 to 6
+     - 1/64
    * - 256 forward
-     - 3, 5, 7, 9
-     - 1/16
+     - 3 to 8
+     - 1/64
    * - 1,024 inverse
      - 1 to 10
      - 1/1,024
@@ -196,59 +196,62 @@ Scaling and rounding
      - 3 to 10
      - 1/256
 
+A forward frame halves in the first six stages that it passes, and an
+inverse frame in every stage. Each butterfly stage holds the size and the
+direction of the frame that it is processing, so stages 7 and 8 halve for a
+256-point frame and not for a 1,024-point one.
+
 The forward transform takes time samples of up to full scale, a Zadoff-Chu
-preamble plus noise, whose energy spreads over the 839 (or 139) bins. With a
-gain of 1/sqrt(N) the spectrum keeps the rms level of the time samples. A
-preamble alone gives every occupied bin about the same magnitude, near
-1.1 times (LTE) or 1.4 times (NR) the rms of its samples.
+preamble plus noise, whose energy spreads over the 839 (or 139) allocated
+bins. A preamble alone gives every allocated bin about the same magnitude,
+N / (64 sqrt(L)) times the rms of its samples (L is 839 or 139), that is
+0.55 times at 1,024 points and 0.34 times at 256 points. A frequency offset
+off the subcarrier grid gathers part of that energy into fewer bins, up to
+about twice that magnitude. A halving stage never gives a part more than
+one step larger than the larger of its two inputs, so values grow only in
+the twiddle multipliers, by up to sqrt(2), and in the stages that do not
+halve.
 
-The rms of a frame stays at the input's through every pair, but the parts
-that the unhalved stages and the twiddle multipliers form peak far above
-it for wideband input, so this schedule saturates well below full scale.
-The table gives, for the 48 full-scale frames of each size in the model's
-headroom check (preambles of random root, cyclic shift, delay, phase and
-frequency offset, and every fourth frame noise on the allocated bins), the
-largest part formed before saturation and the input level below which no
-stage saturates in any of those frames, as ``make transform-headroom``
-prints it.
+No stage, twiddle product or output saturates for time samples up to full
+scale (every part from -32,768 to 32,767) whose energy is spread over the
+allocation. That includes a preamble of any root, cyclic shift, delay and
+frequency offset. The table gives the largest part that a stage that does
+not halve, a twiddle multiplier or the output forms, over 2,000 inputs of
+each kind and size, each scaled so that its largest part is at full scale.
 
-.. list-table:: Headroom of the forward schedule
+.. list-table:: Largest part for full-scale inputs
    :header-rows: 1
 
-   * - Figure
+   * - Input
      - 1,024 points
      - 256 points
-   * - Largest part at full-scale input
-     - 65,536 (stage 4)
-     - 63,533 (stage 6)
-   * - Stage outputs that saturate, of the 48 frames
-     - 309
-     - 259
-   * - No saturation below, as a fraction of full scale
-     - 38.3%
-     - 50.4%
+   * - Preambles on the subcarrier grid
+     - 28,323
+     - 29,145
+   * - Preambles off the grid by up to three subcarriers
+     - 28,094
+     - 29,048
+   * - Gaussian noise on the allocated bins
+     - 27,028
+     - 26,642
 
-At 256 points even the output is short of range, because a full-scale
-preamble's bins near 1.4 times its rms exceed 32,767 for some roots and
-delays. Saturating part of the bins puts an image of the preamble half a
-transform away. For example an LTE preamble of 12,000 rms on every stream
-(largest part about 18,400, 5 dB under full scale) saturates at stages 2
-and 6, and the detector reports a second preamble 512 delay positions from
-the true one. A schedule with the headroom must lower the forward gain,
-because at this gain a full-scale 256-point spectrum does not fit the 16-bit
-parts that the store and the accumulator hold, and a lower gain changes
-every correlation peak. The headroom runs are listed in the verification
-chapter's Known gaps.
+The largest values are formed by the twiddle multiplier after the first
+pair (W1024, or W256 for a 256-point frame), whose inputs have been halved
+twice, and every value stays at least 11% below full scale. Only a strong
+narrow-band signal can saturate the spectrum. A complex tone of amplitude A
+gives its bin a magnitude of N A / 64, which saturates from about A = 2,048
+at 1,024 points and A = 8,192 at 256 points.
 
 The inverse takes a spectrum times a unit-magnitude root spectrum, zero
 outside the occupied bins. A matching preamble adds up coherently, so the
-correlation peak is at most L/N of the largest bin magnitude (L is 839 or
-139), below full scale for any spectrum that the forward transform gives,
-while noise adds up in power to sqrt(L)/N of its rms per bin. With the gain
-1/N an exact chain gives a preamble whose time samples reach full scale a
-correlation peak of about 17,500 (1,024 points) or 13,400 (256 points),
-where the engine's forward stages have already saturated. The rounding
-noise of the inverse is about 0.7 LSB rms.
+correlation peak is at most L/N of the largest bin magnitude, below full
+scale for any spectrum that the forward transform gives, while noise adds
+up in power to sqrt(L)/N of its rms per bin. A preamble whose time samples
+reach full scale has an rms near 20,000, and its correlation peak is
+sqrt(L) / 64 times that rms, about 9,100 at 1,024 points and 3,800 at 256
+points when the peak falls on a delay position. The rounding noise of the
+inverse is about 0.7 LSB rms, which leaves the detector 82 dB (1,024
+points) and 75 dB (256 points) between the two.
 
 Every halving adds 1 and then shifts right by one bit, which rounds half up.
 Every stage output and every twiddle product saturates to the 16-bit range,
@@ -258,7 +261,7 @@ factor of two.
 
 Round half up biases every halving by +1/4 LSB on average. In a forward
 transform the bias gathers in bin 0 and the bins next to it, with a mean
-offset of up to about 22 LSB at 1,024 points and 11 LSB at 256 points. In an
+offset of up to about 34 LSB at 1,024 points and 9 LSB at 256 points. In an
 inverse transform it gathers at delay 0 and its neighbours, with up to about
 3 LSB. Both are far below the level of an occupied bin or of the correlation
 noise.
@@ -456,17 +459,22 @@ part, the model's error is within these limits, which the unit test checks:
      - Rms error (LSB)
      - Largest error (LSB)
    * - Forward
-     - 2
-     - 24
+     - 3.5
+     - 36
    * - Inverse
      - 1
      - 6
 
+The unit test also sends 48 full-scale frames of each size through the
+model: preambles of random root, cyclic shift, delay, phase and frequency
+offset (up to three subcarriers, off the grid), and every fourth frame
+Gaussian noise on the allocated bins. It fails if any stage or twiddle
+multiplier saturates, or if the error against the ideal transform exceeds
+the forward limits above.
+
 You run the unit test with ``python3 tests/unit/transform/run.py``. It checks
-the model against the ideal transform, lints the RTL, and then compares the
-RTL with the model bit for bit in Verilator. With ``--headroom`` it runs only
-the model's headroom check, which fails on this schedule, and with
-``--simulator COMMAND`` it
+the model against the ideal transform and for headroom, lints the RTL, and
+then compares the RTL with the model bit for bit in Verilator. With ``--simulator COMMAND`` it
 runs another simulator instead, where COMMAND names the file list as
 ``{files}``. Each case is a timeline of input cycles with
 random data, first-point marks, sizes and tags in the idle cycles.

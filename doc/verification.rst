@@ -29,7 +29,7 @@ its own variables before the first clock edge, so it does not depend on
 initial values. The bench also runs in the team's simulator, in four states
 and from a random two-state start, whose command lines are in ``tools/``.
 
-The sign-off bench is the eleven entries of ``design.json``, all run on
+The sign-off bench is the twelve entries of ``design.json``, all run on
 ``rtl/`` from the repository root:
 
 .. list-table::
@@ -60,12 +60,15 @@ The sign-off bench is the eleven entries of ``design.json``, all run on
      - Zero
    * - ``+test=zero_input``
      - Zero
+   * - ``+test=headroom``
+     - Zero
 
 The first eight are release 1.1's bench. Release 1.2 added ``refused_nr``
 and ``refused_lte``, which test the refused arm. The rule now stands in
 ``rtl/prach_scheduler.sv``, and the scheduler's unit test, with its refused
 cases, runs in ``make unit``. ``zero_input`` checks that a window with no
-power is not reported as a preamble.
+power is not reported as a preamble, and ``headroom`` tests the transform's
+range on strong preambles.
 
 The bench cannot place a commit on a given ``clk`` cycle through the
 register port, so the meeting of a commit and a subframe's beat 0 is tested
@@ -331,6 +334,17 @@ Runs
        the refused occasion in root 0
      - E5
      - Refused arm (LTE), the other technology's arm
+   * - ``headroom``
+     - Every stream carries the same NR preamble (root 11, cyclic shift
+       102, samples up to 28,000) and then the same LTE preamble (root 74,
+       cyclic shift 209, about 12,000 rms), with 13 dB thresholds and four
+       windows of N_CS 34 and 209. The bursts do not overlap, so no sample
+       clips. The generator compares the model's detections with a
+       floating-point chain of exact transforms, correlation and power on
+       the same transform inputs, and stops unless the same windows are
+       detected with equal delays and every PEAK is within 0.1 dB
+     -
+     - Detection of strong preambles, transform range
    * - ``refused_lte_edge``, ``taken_lte_edge``
      - One LTE root from ``LTE_START`` 6,120 and 6,119, subframes 0 and 1
        armed. At 6,120 subframe 1's arm is refused, ``LTE_OVERRUNS`` reads
@@ -362,18 +376,6 @@ Runs
        beats
      -
      - Detection
-   * - ``headroom``
-     - Every stream carries the same NR preamble (root 11, cyclic shift
-       102, samples up to 28,000) and then the same LTE preamble (root 74,
-       cyclic shift 209, about 12,000 rms), with 13 dB thresholds and four
-       windows of N_CS 34 and 209. The bursts do not overlap, so no sample
-       clips. The generator compares the model's detections with a
-       floating-point chain of exact transforms, correlation and power on
-       the same transform inputs, and stops unless the same windows are
-       detected with equal delays and every PEAK is within 0.1 dB. Fails on
-       this design (Known gaps), outside sign-off
-     -
-     - Detection of strong preambles, transform range
 
 Figures
 -------
@@ -683,36 +685,20 @@ Known gaps
   has no run.
 * A refused slot whose ``NR_REPEAT.OCCASIONS`` is 0 or 7, outside the
   specified range, is not tested.
-* The design file gives the bench's runs 40 s together. The eleven runs
-  took 31.6 s in release 1.4's sign-off run (fix-02). Release 1.3's ten
-  runs took 49 to 58 s in its sign-off runs on a more heavily loaded
+* The design file gives the bench's runs 40 s together. The twelve runs
+  took 32.7 s in release 1.4's sign-off run (fix-01). The same ten runs of
+  release 1.3 took 49 to 58 s in its sign-off runs on a more heavily loaded
   machine, so the figure depends on the load. Each refused run is as long
   as its case needs. It must pass the next subframe's beat 0, about 31,000
   beats in, and then wait for the running occasion's report
   (``refused_nr`` ends 247 beats after its occasion's last sample, at beat
   35,122). The five threshold runs stay outside the sign-off bench for this
-  reason. ``zero_input`` adds about 2 s.
-* The forward transform saturates for strong wideband input well under
-  full scale (:doc:`transform`, Scaling and rounding), and three headroom
-  tests fail on it. They stand outside sign-off and CI as listed misses,
-  and ``make headroom`` runs them:
-
-  * ``make cases-headroom``: the generator compares the model with an exact
-    chain on the ``headroom`` case (an NR preamble with its largest part at
-    28,000 and an LTE preamble at 12,000 rms, on every stream) and stops
-    with "the model detects (window, delay) [(1, 17), (2, 254), (3, 15)],
-    the exact chain [(1, 17), (2, 254)]". Window 3 holds the saturation's
-    image.
-  * ``make bench-headroom``: the bench run of that case, whose expected
-    packets come from a model with six forward halvings (commit d527949),
-    fails at its first detection.
-  * ``make transform-headroom``: the model's check on 48 full-scale
-    wideband frames of each size finds 309 and 259 saturating stages.
-
-  A schedule with the headroom lowers the forward gain and changes the
-  expected packets of fourteen locked cases, which the sign-off's ``lock``
-  check holds to release 1.3's, so the mend (commits d527949 to d5cc505)
-  is not applied.
+  reason. ``zero_input`` adds about 2 s, and ``headroom``, as long as one
+  LTE occasion and its two roots need (28,333 beats), about 3 s.
+* The 256-point forward gain of 1/64 brings the correlation noise of a
+  quiet input (about 60 rms) close to the inverse transform's rounding
+  noise. The detection margin that this costs there was estimated at 2 to
+  3 dB against the exact chain, and no run measures it.
 * ``scan_en`` and ``test_mode`` are held low in every run, so the branches
   that only scan shift reaches, such as a clock gate opened by ``scan_en``
   alone, are not covered.

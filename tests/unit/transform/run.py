@@ -111,7 +111,9 @@ def check_headroom(results):
         highest = (0, "")
         errors = []
         safe = (1.0, 0.0)
+        unhalved = {"preambles": (0, ""), "noise": (0, "")}
         for frame in range(HEADROOM_FRAMES):
+            kind = "preambles" if frame % 4 else "noise"
             data = vectors.preamble(rng, size) if frame % 4 else vectors.allocation_noise(rng, size)
             fraction = safe_scale(data, size)
             rms = float(np.sqrt(np.mean(np.abs(data) ** 2 / 2))) * fraction
@@ -122,6 +124,8 @@ def check_headroom(results):
                 if low < transform.POINT_MIN or high > transform.POINT_MAX:
                     saturated.append("frame %d %s %d to %d" % (frame, label, low, high))
                 highest = max(highest, (max(-low, high), label))
+                if not (label.startswith("stage ") and transform.halves(int(label[6:]), size, False)):
+                    unhalved[kind] = max(unhalved[kind], (max(-low, high), label))
             errors.append(transform.transform(data, size, False) - transform.reference(data, size, False))
         errors = np.concatenate(errors)
         parts = np.concatenate([errors.real, errors.imag])
@@ -133,11 +137,33 @@ def check_headroom(results):
                        % (HEADROOM_FRAMES, highest[0], highest[1], len(saturated), rms, peak))
         for line in saturated[:5]:
             print("  saturated: " + line)
+        print("  largest part of an unhalved stage or twiddle: preambles %d (%s), noise %d (%s)"
+              % (unhalved["preambles"] + unhalved["noise"]))
         if safe[0] < 1.0:
             print("  no stage saturates below %.1f%% of full scale in any frame (%.0f rms a part)"
                   % (100 * safe[0], safe[1]))
         else:
             print("  no stage saturates at full scale in any frame")
+
+
+def print_ranges(count):
+    """Largest part that an unhalved stage, a twiddle multiplier or the output forms, by input kind."""
+    rng = np.random.default_rng(13)
+    kinds = [("preambles on the subcarrier grid", lambda size: vectors.preamble(rng, size, on_grid=True)),
+             ("preambles off the grid", lambda size: vectors.preamble(rng, size)),
+             ("noise on the allocated bins", lambda size: vectors.allocation_noise(rng, size))]
+    for size in (1024, 256):
+        for name, make in kinds:
+            highest = (0, "")
+            for _ in range(count):
+                data = make(size)
+                ranges = []
+                transform.transform_positions(np.real(data), np.imag(data), size, False, ranges)
+                for label, low, high in ranges:
+                    if not (label.startswith("stage ") and transform.halves(int(label[6:]), size, False)):
+                        highest = max(highest, (max(-low, high), label))
+            print("ranges %d, %s: largest part %d (%s), %.1f%% under full scale"
+                  % (size, name, highest[0], highest[1], 100 * (1 - highest[0] / transform.POINT_MAX)), flush=True)
 
 
 def lint(results):
@@ -214,7 +240,14 @@ def main():
                              "and the top is transform_tb, in place of Verilator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--ranges", type=int, metavar="COUNT",
+                        help="print the largest unhalved part over COUNT full-scale frames of each kind and size, and stop")
     options = parser.parse_args()
+
+    # Print the forward ranges alone
+    if options.ranges:
+        print_ranges(options.ranges)
+        return 0
 
     build_folder = os.path.join(ROOT, "build", "transform", "unit",
                                 "listed" if options.simulator else "verilator")

@@ -81,10 +81,11 @@ def full_scale_parts(time):
     return np.clip(np.round(time.real), -32768, 32767) + 1j * np.clip(np.round(time.imag), -32768, 32767)
 
 
-def preamble(rng, size):
+def preamble(rng, size, on_grid=False):
     """A full-scale preamble of random root, cyclic shift, delay, phase and frequency offset.
 
-    The offset is up to three subcarriers, not on the subcarrier grid.
+    The offset is up to three subcarriers, on the subcarrier grid only when
+    on_grid is set.
     """
     length = SEQUENCE_LENGTH[size]
     root = int(rng.integers(1, length))
@@ -92,7 +93,7 @@ def preamble(rng, size):
     spectrum, _bins = place(np.fft.fft(np.roll(zadoff_chu(root, length), -shift)), size)
     delay = rng.uniform(0, size)
     spectrum *= np.exp(-2j * np.pi * np.fft.fftfreq(size, 1.0 / size) * delay / size)
-    offset = rng.uniform(-3, 3)
+    offset = int(rng.integers(-3, 4)) if on_grid else rng.uniform(-3, 3)
     time = np.fft.ifft(spectrum) * np.exp(2j * np.pi * (offset * np.arange(size) / size + rng.uniform()))
     return full_scale_parts(time)
 
