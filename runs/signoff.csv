@@ -2,20 +2,20 @@ name,figure,value
 prach,bench_lte_report_cycles,142349
 prach,bench_nr_report_cycles,19356
 prach,bench_sample_stall_cycles,0
-prach,cell_area_um2,19529.7
+prach,cell_area_um2,19526.9
 prach,core_area_um2,71875.4
 prach,die_area_um2,74276.8
 prach,excepted_endpoints,6984
 prach,exceptions,9
-prach,hold_slack_ns,0.007763
-prach,logic_power_mw,25.2722
+prach,hold_slack_ns,0.005002
+prach,logic_power_mw,27.1715
 prach,max_delays_ns,10.9042
 prach,period_ns,0.904224
-prach,power_mw,109.768
-prach,setup_slack_ns,0.02487
-prach,synth_cells,101573
+prach,power_mw,111.669
+prach,setup_slack_ns,0.021758
+prach,synth_cells,101528
 prach,timed_endpoints,127454
-prach,wire_length_um,716363
+prach,wire_length_um,708225
 prach-eco,bench_lte_report_cycles,142349
 prach-eco,bench_nr_report_cycles,19356
 prach-eco,bench_sample_stall_cycles,0
