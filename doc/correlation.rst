@@ -135,9 +135,9 @@ The product uses 17-bit signed coefficients in which 1.0 is 32,768:
    C_Q = \lfloor (Y_Q c - Y_I s + 2^{14}) / 2^{15} \rfloor
 
 that is, rounded half up, and each is saturated to -32,768 to 32,767.
-Saturation needs :math:`|Y|` above 32,767, which only a strong narrow-band
-signal gives the spectrum (:doc:`transform`, Scaling and rounding). Bins
-outside the allocation use c = s = 0 and give
+Saturation needs :math:`|Y|` above 32,767, which a strong narrow-band
+signal gives the spectrum and no full-scale preamble does (:doc:`transform`,
+Scaling and rounding). Bins outside the allocation use c = s = 0 and give
 zero. Forward passes (``tag.inverse`` = 0) use c = 32,768 and s = 0, so the
 time samples pass unchanged.
 

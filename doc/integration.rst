@@ -209,7 +209,7 @@ of this array from the final DEF into the sign-off configuration. A coarser
 feed, or one at the straps' ends only, gives a larger drop. The 3% drop
 limit applies to the block and the SoC grid together, at the slow corner
 (0.63 V, so 18.9 mV). The block drops 15.1 mV (2.39%) on ``VDD`` and
-11.9 mV (1.88%) on ``VSS`` at the workload's power (run fix-02), so the SoC
+11.9 mV (1.88%) on ``VSS`` at the workload's power (run fix-04), so the SoC
 grid may drop at most 3.8 mV (0.61%) on ``VDD`` and 7.0 mV (1.12%) on
 ``VSS`` up to the bumps.
 
@@ -253,8 +253,8 @@ chain of the final netlist.
 Releases
 --------
 
-Four releases of the block exist. Each builds and signs off from its own
-commit, and the head builds release 1.4.
+Five releases of the block exist. Each builds and signs off from its own
+commit, and the head builds release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,11 @@ commit, and the head builds release 1.4.
      - Release 1.3 with three faults mended in the RTL and the flow, placed
        and routed anew at the same footprint, with the register file of the
        128-point delay line moved for the static drop at the slow corner
+     - ``make signoff`` at commit a49275a rebuilds it into ``build/flow``
+       and signs it off with ``signoff/prach.toml``
+   * - 1.5
+     - Release 1.4 with the forward transform halving in its first six
+       stages, placed and routed anew at the same footprint
      - ``make signoff`` at the head rebuilds it into ``build/flow`` and
        signs it off with ``signoff/prach.toml``
 
@@ -343,6 +348,22 @@ the slow corner. These are what changes for the SoC:
   between a ``VDD`` and a ``VSS`` bump column, and the drop is judged at
   the slow corner (Power).
 
+Release 1.5 mends the forward transform's headroom. Releases 1.1 to 1.4
+saturated inside the transform for strong wideband preambles well under
+full scale, reported a false detection half a transform from the true peak
+and read strong NR preambles low (Known limits). These are what changes for
+the SoC:
+
+* The forward transform halves in its first six stages at both sizes
+  (:doc:`transform`, Scaling and rounding), so that no stage saturates for
+  a preamble up to full scale. The forward gain is half of release 1.4's at
+  1,024 points and a quarter at 256 points, so PEAK and NOISE read about a
+  quarter of release 1.4's values for LTE and a sixteenth for NR. A
+  threshold is a ratio of the two and keeps its meaning.
+* Every other behaviour at the ports and registers is release 1.4's, and so
+  are the abstract, the pins, the macro places, the power grid and the
+  scan chains with their lengths.
+
 Known limits
 ------------
 
@@ -356,13 +377,12 @@ Known limits
 * Every release: an occasion that has not started by the next arm of its
   technology that is taken is dropped without a count, so keep every
   occasion's start within its subframe or slot.
-* Every release: the forward transform saturates for strong wideband input
-  well under full scale. A preamble of 12,000 rms on every stream (largest
-  part about 18,400) is reported once more, 512 delay positions from its
-  true peak, where it reads as a preamble of another cyclic shift, and at
-  256 points a preamble near full scale reads about 1.8 dB low.
-  :doc:`transform` (Scaling and rounding) gives the input levels below
-  which no stage saturates.
+* Releases 1.1 to 1.4: the forward transform saturates for strong
+  wideband input well under full scale. A preamble of 12,000 rms on every
+  stream (largest part about 18,400) is reported once more, 512 delay
+  positions from its true peak, where it reads as a preamble of another
+  cyclic shift, and at 256 points a preamble near full scale reads about
+  1.8 dB low. Release 1.5 does not have this limit.
 * Releases 1.2 and 1.3: an NR arm whose beat 0 comes 7 beats after the last input
   beat that the running occasion needs is taken with beats on their grid,
   but can be refused when beats arrive far off it. Either outcome is

@@ -251,7 +251,7 @@ the port buffers and the placement repair. At 53% that needs a core of
 of it used) and the die is 344.736 um by 215.460 um, so ``die_area_um2`` is
 74,277. ``flow/outline.mk`` holds these figures, and the clock tree and hold
 buffers raise the final utilization above 53%. Release 1.3 keeps this
-outline, and so does release 1.4. Their clock gates replace the enable
+outline, and so do releases 1.4 and 1.5. Their clock gates replace the enable
 multiplexers, so the placed design takes 49.6% of the core and the final
 layout 50.8%, and the placed layout check fails only a design that fills
 more than 55%.
@@ -318,8 +318,8 @@ power with 3.0 mW for each 256x128 macro, 2.0 mW for the 256x64 and 1.5 mW
 for each of the other two. The sign-off analysis runs at the slow corner
 (SS, 0.63 V, 100 C), where every target of the block is set, so the limit
 is 18.9 mV. It is fed by the bump array that the integration notes (Power)
-describe. Release 1.4 drops 15.1 mV (2.39%) on ``VDD`` and 11.9 mV (1.88%)
-on ``VSS`` there, both worst at the register file (run fix-02). The M8 and
+describe. Release 1.5 drops 15.1 mV (2.39%) on ``VDD`` and 11.9 mV (1.88%)
+on ``VSS`` there, both worst at the register file (run fix-04). The M8 and
 M9 straps have 0.401 ohm a square, so a 0.8 um M9 strap has 0.5 ohm/um and
 a 0.4 um M8 strap 1.0 ohm/um, and a memory's current must reach a bump over
 a few tens of micrometres at most.
@@ -345,7 +345,7 @@ There are two kinds of gate. The twelve coarse gates below are instantiated
 in the RTL (``prach_clock_gate``) and stop whole pipelines while they are
 idle. Below them, and in the units that have no coarse gate, synthesis puts
 a gate on every group of 8 to 64 register bits that share a load enable,
-and the gate is placed beside its registers. On release 1.4's netlist these
+and the gate is placed beside its registers. On release 1.5's netlist these
 fine gates are 379, for 18,679 bits. They stop the front end's time-shared
 registers, which load at most once a beat: the decimator's accumulator rings
 (the stage-2 ring shifts in 4 of the 36 cycles of a beat), the
@@ -464,7 +464,7 @@ units.
 
 From release 1.3 on, the clock gates that synthesis infers take the place
 of the enable multiplexers of the registers behind them, and the RTL
-synthesizes to 101,528 cells by the sign-off count in release 1.4 (30,795
+synthesizes to 101,528 cells by the sign-off count in release 1.5 (30,795
 flip-flops and 391 clock gates). The goals of release 1.3 hold the count at
 or below release 1.2's 118,429 and the placed cell area at or below its
 21,735 um2.
@@ -492,6 +492,8 @@ Release 1.4 changes the RTL in two places, each for a failing test
 (``runs/fix-02-release-1.4.rst``). The detector no longer detects a window
 whose peak is 0 at a threshold above 0, and the ``clk`` side of
 ``prach_regs`` loads the configuration one cycle after it takes a commit,
-at the edge at which the frame load takes effect. The transform keeps
-release 1.3's scaling, whose headroom falls short for strong wideband input
-(:doc:`transform`, Scaling and rounding).
+at the edge at which the frame load takes effect.
+
+Release 1.5 changes the RTL in one place, for the failing headroom tests
+(``runs/fix-04-release-1.5.rst``). The forward transform halves in its
+first six stages at both sizes (:doc:`transform`, Scaling and rounding).

@@ -212,12 +212,13 @@ one step larger than the larger of its two inputs, so values grow only in
 the twiddle multipliers, by up to sqrt(2), and in the stages that do not
 halve.
 
-No stage, twiddle product or output saturates for time samples up to full
-scale (every part from -32,768 to 32,767) whose energy is spread over the
-allocation. That includes a preamble of any root, cyclic shift, delay and
-frequency offset. The table gives the largest part that a stage that does
-not halve, a twiddle multiplier or the output forms, over 2,000 inputs of
-each kind and size, each scaled so that its largest part is at full scale.
+No stage, twiddle product or output saturates for a preamble whose time
+samples reach full scale (every part from -32,768 to 32,767), whatever its
+root, cyclic shift, delay and frequency offset. The table gives the largest
+part that a stage that does not halve, a twiddle multiplier or the output
+formed over 10,000 frames of each kind and size, each scaled so that its
+largest part is at full scale, as
+``python3 tests/unit/transform/run.py --ranges 10000`` prints it.
 
 .. list-table:: Largest part for full-scale inputs
    :header-rows: 1
@@ -226,21 +227,23 @@ each kind and size, each scaled so that its largest part is at full scale.
      - 1,024 points
      - 256 points
    * - Preambles on the subcarrier grid
-     - 28,323
-     - 29,145
+     - 29,037
+     - 28,852
    * - Preambles off the grid by up to three subcarriers
-     - 28,094
-     - 29,048
+     - 28,184
+     - 29,166
    * - Gaussian noise on the allocated bins
-     - 27,028
-     - 26,642
+     - 30,987
+     - 27,690
 
-The largest values are formed by the twiddle multiplier after the first
-pair (W1024, or W256 for a 256-point frame), whose inputs have been halved
-twice, and every value stays at least 11% below full scale. Only a strong
-narrow-band signal can saturate the spectrum. A complex tone of amplitude A
-gives its bin a magnitude of N A / 64, which saturates from about A = 2,048
-at 1,024 points and A = 8,192 at 256 points.
+A preamble's largest values are formed by the twiddle multiplier after the
+first pair (W1024, or W256 for a 256-point frame), whose inputs have been
+halved twice, and stay at least 11% below full scale. Noise has no such
+bound, since its bins spread as a Gaussian, and its largest value, at the
+output of a 1,024-point frame, came within 5.4% of full scale. A strong
+narrow-band signal can saturate the spectrum. A complex
+tone of amplitude A gives its bin a magnitude of N A / 64, which saturates
+from about A = 2,048 at 1,024 points and A = 8,192 at 256 points.
 
 The inverse takes a spectrum times a unit-magnitude root spectrum, zero
 outside the occupied bins. A matching preamble adds up coherently, so the
@@ -474,9 +477,10 @@ the forward limits above.
 
 You run the unit test with ``python3 tests/unit/transform/run.py``. It checks
 the model against the ideal transform and for headroom, lints the RTL, and
-then compares the RTL with the model bit for bit in Verilator. With ``--simulator COMMAND`` it
-runs another simulator instead, where COMMAND names the file list as
-``{files}``. Each case is a timeline of input cycles with
+then compares the RTL with the model bit for bit in Verilator. With
+``--simulator COMMAND`` it runs another simulator instead, where COMMAND
+names the file list as ``{files}``, and with ``--ranges COUNT`` it prints
+only the table of largest parts above, over COUNT frames of each kind. Each case is a timeline of input cycles with
 random data, first-point marks, sizes and tags in the idle cycles.
 
 .. list-table:: Unit test cases

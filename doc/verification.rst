@@ -68,7 +68,9 @@ and ``refused_lte``, which test the refused arm. The rule now stands in
 ``rtl/prach_scheduler.sv``, and the scheduler's unit test, with its refused
 cases, runs in ``make unit``. ``zero_input`` checks that a window with no
 power is not reported as a preamble, and ``headroom`` tests the transform's
-range on strong preambles.
+range on strong preambles. ``make cases-headroom`` regenerates that case,
+and with it the generator's comparison with an exact chain (Runs), in CI
+after the unit tests.
 
 The bench cannot place a commit on a given ``clk`` cycle through the
 register port, so the meeting of a commit and a subframe's beat 0 is tested
@@ -686,7 +688,7 @@ Known gaps
 * A refused slot whose ``NR_REPEAT.OCCASIONS`` is 0 or 7, outside the
   specified range, is not tested.
 * The design file gives the bench's runs 40 s together. The twelve runs
-  took 32.7 s in release 1.4's sign-off run (fix-01). The same ten runs of
+  took 26.4 s in release 1.5's sign-off run (fix-04). The same ten runs of
   release 1.3 took 49 to 58 s in its sign-off runs on a more heavily loaded
   machine, so the figure depends on the load. Each refused run is as long
   as its case needs. It must pass the next subframe's beat 0, about 31,000
