@@ -351,8 +351,7 @@ the slow corner. These are what changes for the SoC:
 Release 1.5 mends the forward transform's headroom. Releases 1.1 to 1.4
 saturated inside the transform for strong wideband preambles well under
 full scale, reported a false detection half a transform from the true peak
-and read strong NR preambles low (Known limits). These are what changes for
-the SoC:
+and read strong NR preambles low. These are what changes for the SoC:
 
 * The forward transform halves in its first six stages at both sizes
   (:doc:`transform`, Scaling and rounding), so that no stage saturates for
@@ -377,12 +376,6 @@ Known limits
 * Every release: an occasion that has not started by the next arm of its
   technology that is taken is dropped without a count, so keep every
   occasion's start within its subframe or slot.
-* Releases 1.1 to 1.4: the forward transform saturates for strong
-  wideband input well under full scale. A preamble of 12,000 rms on every
-  stream (largest part about 18,400) is reported once more, 512 delay
-  positions from its true peak, where it reads as a preamble of another
-  cyclic shift, and at 256 points a preamble near full scale reads about
-  1.8 dB low. Release 1.5 does not have this limit.
 * Releases 1.2 and 1.3: an NR arm whose beat 0 comes 7 beats after the last input
   beat that the running occasion needs is taken with beats on their grid,
   but can be refused when beats arrive far off it. Either outcome is
