@@ -130,7 +130,39 @@ layout is fix-01's. Against release 1.4:
 
 The same four mutants survive (18, 21, 97 and 107).
 
-Not checked: DRC ran on 154 of the die's 770 windows, as the command
-samples them. The NR sensitivity that the 256-point gain of 1/64 costs at
-low input noise (2 to 3 dB where the input noise is near 60 rms, by the
-estimate in the verification chapter's Known gaps) has no run.
+Run fix-05 is ``make signoff THREADS=8 SIGNOFF_JOBS=10`` without
+``--record`` on a clean checkout of commit eaa6ec4, which holds this run's
+figures in ``runs/signoff.csv``, with the lock folder beside it. It gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7959 s
+   PASS  mutants      2 of 2 items passed, 9048 s
+   PASS  gatesim      24 of 24 items passed, 9550 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks and the known-data run on the final netlist passed again, so
+commit eaa6ec4 is release 1.5. Each of the 17 figures in fix-05's
+``report.json`` equals fix-04's in ``runs/signoff.csv`` to the six
+significant digits that the file keeps (setup +21.758 ps, hold +5.002 ps,
+111.669 mW, cell area 19,526.9 um2, wire length 708,225 um), where
+``record`` asks only for 2%. Fix-04's build was not kept, so its DEF could
+not be set beside fix-05's. Fix-05's final DEF has the SHA-256 sum
+``c1a9093f88cb1adb6ccd8f17e302d5c2b0b9783f7a2e0c7bfefa8eb798958eab`` for
+later comparisons.
+
+A second DRC draw, ``signoff run signoff/prach.toml --only drc --seed 2``
+on fix-05's layout, passed as well:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1877 s
+           note: the deck ran on 154 of the die's 770 windows; --seed draws others
+
+Not checked: DRC ran on 154 of the die's 770 windows in each of the two
+draws, as the command samples them. The NR sensitivity that the 256-point
+gain of 1/64 costs at low input noise (2 to 3 dB where the input noise is
+near 60 rms, by the estimate in the verification chapter's Known gaps) has
+no run.

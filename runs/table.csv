@@ -52,3 +52,4 @@ fix-01,commit ba3a787 RTL (forward transform halving in six stages; zero-peak ru
 fix-02,release 1.4 RTL (release 1.3's transform scaling; zero-peak rule; commit aligned with the frame load; synchronizers off the chains),make signoff from a clean checkout of commit b65339a with the lock beside it (SIGNOFF PASS; own checks PASS; VDD 2.39% and VSS 1.88% at SS),+24.9 (SS func),0.0,+7.8 (FF shift),,0 router; 0 DRC,36504 (50.79%),runs/fix-02-release-1.4.rst
 fix-03,release 1.4 RTL as fix-02,make signoff without --record from a clean checkout of commit a49275a with the lock beside it (SIGNOFF PASS with record; own checks PASS; final DEF identical to fix-02),+24.9 (SS func),0.0,+7.8 (FF shift),,0 router; 0 DRC,36504 (50.79%),runs/fix-02-release-1.4.rst
 fix-04,release 1.5 RTL (forward transform halving in six stages; zero-peak rule; commit aligned with the frame load; synchronizers off the chains),make signoff from a clean checkout of commit 66e5099 with the lock beside it (SIGNOFF PASS; own checks PASS; VDD 2.39% and VSS 1.88% at SS; final DEF identical to fix-01),+21.8 (SS func),0.0,+5.0 (FF shift),,0 router; 0 DRC,36502 (50.78%),runs/fix-04-release-1.5.rst
+fix-05,release 1.5 RTL as fix-04,make signoff without --record from a clean checkout of commit eaa6ec4 with the lock beside it (SIGNOFF PASS with record; own checks PASS; figures equal to fix-04's; DRC --seed 2 PASS),+21.8 (SS func),0.0,+5.0 (FF shift),,0 router; 0 DRC in each of two draws,36502 (50.78%),runs/fix-04-release-1.5.rst

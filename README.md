@@ -41,7 +41,7 @@ limits.
 
 | Release | Commit | Build | Sign-off |
 |---|---|---|---|
-| 1.5 | eaa6ec4 | `make signoff` at the commit: release 1.4's RTL with six forward halvings, synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the locked limits, which judge the drop at SS | run fix-04: `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` from a clean checkout of commit 66e5099 (the same flow and test inputs), with the lock folder beside it: SIGNOFF PASS (28 passed, 6 with nothing to judge), `lock` passed, every goal met, own checks PASS, known-data run on the final netlist PASS; `rtl` noted that 928 of 94,299 compare points rest on 20,000 random cycles. The final DEF and netlist are identical to those of run fix-01 (commit ba3a787). |
+| 1.5 | eaa6ec4 | `make signoff` at the commit: release 1.4's RTL with six forward halvings, synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the locked limits, which judge the drop at SS | run fix-04: `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` from a clean checkout of commit 66e5099 (the same flow and test inputs), with the lock folder beside it: SIGNOFF PASS (28 passed, 6 with nothing to judge), `lock` passed, every goal met, own checks PASS, known-data run on the final netlist PASS; `rtl` noted that 928 of 94,299 compare points rest on 20,000 random cycles. The final DEF and netlist are identical to those of run fix-01 (commit ba3a787). Run fix-05, `make signoff THREADS=8 SIGNOFF_JOBS=10` without `--record` on a clean checkout of eaa6ec4 with the lock folder beside it: SIGNOFF PASS (29 passed, `lock` and `record` among them), own checks PASS, known-data run PASS, every figure equal to fix-04's, and a second DRC draw (`--seed 2`) on its layout PASS. |
 | 1.4 | a49275a | `make signoff` at the commit: RTL of the three mends, synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the locked limits | run fix-02 from a clean checkout of commit b65339a with the lock folder beside it: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS; run fix-03 without `--record` at a49275a: SIGNOFF PASS (29 passed, `record` among them), final DEF and netlist identical to fix-02's |
 | 1.3 | 251181f | `make signoff` at the commit: synthesis with inferred clock gates, placed and routed anew, `signoff/prach.toml` with the release's power, cell and area goals | run power-03: `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` from a clean checkout of commit 251181f: SIGNOFF PASS (27 passed, 7 with nothing to judge) with the drop judged at the typical corner; at SS its drop on `VDD` is 3.10% (run ir-01), over the limit |
 | 1.2 | 97f2b7a | `make eco-signoff` at the commit: release 1.1's routed layout with 172 gates added by the ECO script | run eco-02 from a clean checkout of the commit, `signoff/prach-eco.toml`: SIGNOFF PASS (28 passed, 6 with nothing to judge), own checks PASS |
@@ -101,14 +101,14 @@ trial is `.ci/run` on a clean checkout of the head. Run records are in
 | Layers | signals M1 to M7, power M8 and M9 | as specified | as specified |
 | Static IR drop | at most 3% per rail, at SS (0.63 V, so 18.9 mV) | SS: `VDD` 2.39% (15.1 mV) and `VSS` 1.88% (11.9 mV), at the register file | SS: `VDD` 2.39% (15.1 mV) and `VSS` 1.88% (11.9 mV), at the register file |
 | Port buffers | a buffer at every port | every port buffered | every port buffered |
-| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 windows, and 154 others with `--seed 2`), 0 router markers, routing and LVS pass | DRC passes (154 windows), 0 router markers, routing and LVS pass |
+| DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 windows, and 154 others with `--seed 2`), 0 router markers, routing and LVS pass | DRC passes (154 windows, and 154 others with `--seed 2`), 0 router markers, routing and LVS pass |
 | Transform headroom | 16-bit samples on every stream, preambles reported with their power | saturates for strong wideband input; the headroom tests fail | no stage saturates for a preamble up to full scale; the `headroom` run, the unit test's check and the generator's comparison with an exact chain pass |
 | Bench, coverage, mutants | 90% lines and branches | 11 runs pass on the RTL (31.6 s) and 22 of 22 on the netlists; 99.3% lines and 98.1% branches; 28 of 30 mutants caught and 2 proved equivalent, 18 of 20 | 12 runs pass on the RTL (26.4 s) and 24 of 24 on the netlists; 99.3% lines and 98.1% branches; 28 of 30 mutants caught and 2 proved equivalent, 18 of 20 |
 | Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | `equiv` and `rtl` pass | `equiv` passes and `rtl` passes; the project's check of the placed netlist EQUIVALENT in 93 s in the CI trial, with each clock gate taken as its registers' enable |
 
 ## State
 
-Release 1.5 is signed off at commit eaa6ec4 (run fix-04), with the static
+Release 1.5 is signed off at commit eaa6ec4 (runs fix-04 and fix-05), with the static
 drop judged at the slow corner. Release 1.4 is signed off at commit a49275a
 (runs fix-02 and fix-03). Release 1.3 (commit 251181f, run power-03) was
 signed off with the drop at the typical corner and misses it at SS (3.10%
@@ -180,8 +180,8 @@ Closed:
 Open:
 
 - Only 154 of the die's 770 DRC windows are checked in a run, as the
-  sign-off command samples them. On release 1.4's layout a second draw
-  (`--seed 2`) passed as well; none has been run on release 1.5's.
+  sign-off command samples them. On the layouts of releases 1.4 and 1.5
+  a second draw (`--seed 2`) passed as well.
 - The cell count is 101,528 after synthesis against the planned
   50,000, at the smallest decimator setting. The specification (Size) gives
   the counts and the correction.
