@@ -68,10 +68,10 @@ The records are [runs/fix-04-release-1.5.rst](runs/fix-04-release-1.5.rst)
 keeps release 1.2's ECO script and patches, which run at commit 97f2b7a
 (`make eco-signoff`); nothing at the head includes them, and CI does not run
 them. Commits after eaa6ec4 add documents, the run records and the layout
-pictures. A CI trial, `.ci/run` on a clean checkout of commit cc479d1 (the
+pictures. A CI trial, `.ci/run` on a clean checkout of commit b74ff83 (the
 flow and test inputs of the release) with the lock folder beside it and an
-empty home, passed in 20 minutes on a loaded machine
-(placed slack -7.9 ps with ideal clocks, equivalence EQUIVALENT in 93 s).
+empty home, passed in 15 minutes (placed slack -7.9 ps with ideal clocks,
+equivalence EQUIVALENT in 46 s).
 `tb/pending` is empty.
 
 ## Targets and results
@@ -104,7 +104,7 @@ trial is `.ci/run` on a clean checkout of the head. Run records are in
 | DRC, routing, LVS | kit deck clean, no open or short | DRC passes (154 windows, and 154 others with `--seed 2`), 0 router markers, routing and LVS pass | DRC passes (154 windows, and 154 others with `--seed 2`), 0 router markers, routing and LVS pass |
 | Transform headroom | 16-bit samples on every stream, preambles reported with their power | saturates for strong wideband input; the headroom tests fail | no stage saturates for a preamble up to full scale; the `headroom` run, the unit test's check and the generator's comparison with an exact chain pass |
 | Bench, coverage, mutants | 90% lines and branches | 11 runs pass on the RTL (31.6 s) and 22 of 22 on the netlists; 99.3% lines and 98.1% branches; 28 of 30 mutants caught and 2 proved equivalent, 18 of 20 | 12 runs pass on the RTL (26.4 s) and 24 of 24 on the netlists; 99.3% lines and 98.1% branches; 28 of 30 mutants caught and 2 proved equivalent, 18 of 20 |
-| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | `equiv` and `rtl` pass | `equiv` passes and `rtl` passes; the project's check of the placed netlist EQUIVALENT in 93 s in the CI trial, with each clock gate taken as its registers' enable |
+| Equivalence | placed netlist equal to the RTL; final netlist equal to the synthesized one | `equiv` and `rtl` pass | `equiv` passes and `rtl` passes; the project's check of the placed netlist EQUIVALENT in 46 s in the CI trial, with each clock gate taken as its registers' enable |
 
 ## State
 
@@ -197,8 +197,8 @@ Open:
 - Four mutants survive (18, 21, 97 and 107); the test plan argues them equivalent
   without a machine proof.
 - The bench's twelve runs took 26.4 s in fix-04, under the 40 s
-  that keeps gate simulation and mutants quick, but release 1.3's ten took
-  49 to 58 s on a more loaded machine, so the margin depends on the load.
+  that keeps gate simulation and mutants quick, but 45 s in the CI trial,
+  beside its own placement, so the margin depends on the load.
   Five further runs at the refusal thresholds stand outside sign-off.
 - The refusal thresholds are tested at a ratio of 1.0 with beats on their
   grid, outside sign-off, so mutants and gate-level runs do not use those
